@@ -70,6 +70,9 @@ foreach corner $corners {
   read_spef -corner $corner $build/9_drt.spef
 }
 report_port_registers
+# Slew and capacitance first, on the routed wires of the first full pass
+# (r4c: 13,714 slew misses at SS), then setup and hold.
+repair_design
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
 }

@@ -30,6 +30,12 @@ export UTIL_MAX        ?= 60
 export PLACE_DENSITY   ?= 0.55
 export SETUP_MARGIN    ?= 0.0
 
+# Crossbar matrix (flow/crossbar_place.py): its centre, in um, and the share
+# of its area that the matrix cells fill
+export CROSSBAR_CENTER_X ?= 138
+export CROSSBAR_CENTER_Y ?= 80
+export CROSSBAR_DENSITY  ?= 0.45
+
 # Scan
 export SCAN_CHAINS     ?= 16
 export SCAN_AXI_CHAINS ?= 1
@@ -82,8 +88,11 @@ $(PNR_DIR)/4_scan.odb: $(BUILD)/stamps/scan
 	$(PNR_PY) flow/scan_swap.py $(PNR_DIR)/3_pdn.odb $@ > $(PNR_DIR)/4_scan.log 2>&1; \
 	  status=$$?; cat $(PNR_DIR)/4_scan.log; exit $$status
 
-$(eval $(call content_stamp,gpl,$(PNR_DIR)/4_scan.odb $(PNR_SETTINGS) flow/global_place.tcl flow/scan_stitch.py))
+$(eval $(call content_stamp,gpl,$(PNR_DIR)/4_scan.odb $(PNR_SETTINGS) flow/crossbar_place.py flow/global_place.tcl \
+  flow/scan_stitch.py))
 $(PNR_DIR)/5_gpl.odb: $(BUILD)/stamps/gpl
+	$(PNR_PY) flow/crossbar_place.py $(PNR_DIR)/4_scan.odb $(PNR_DIR)/4_xbar.odb $(PNR_DIR)/crossbar_cells.txt \
+	  > $(PNR_DIR)/4_xbar.log 2>&1; status=$$?; cat $(PNR_DIR)/4_xbar.log; exit $$status
 	$(PNR_RUN) -log $(PNR_DIR)/5_1_gpl.log flow/global_place.tcl
 	$(PNR_PY) flow/scan_stitch.py $(PNR_DIR)/5_1_gpl.odb $@ $(PNR_DIR)/scan_chains.txt \
 	  > $(PNR_DIR)/5_2_stitch.log 2>&1; status=$$?; cat $(PNR_DIR)/5_2_stitch.log; exit $$status

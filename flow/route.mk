@@ -38,21 +38,20 @@ export ROUTE_THREADS       ?= 12
 export GRT_ADJUSTMENT_M2   ?= 0.25
 export GRT_ADJUSTMENT      ?= 0.10
 # Ten congestion iterations: on run r4 the router went on for over an hour
-# without clearing the last overflow, which detailed routing then takes.
+# without clearing the last overflow. With the crossbar matrix the placed
+# database routes with one gcell of overflow, so the bound is seldom reached.
 export GRT_ITERATIONS      ?= 10
 export GRT_REPAIR_SLACK    ?= 15
-# With GRT_REPAIR = 0 global route only reports timing, and the ECO stage
-# repairs on the extracted wires instead. A repair here routes the whole
-# block globally a second time.
-export GRT_REPAIR          ?= 0
-export CLOCK_NDR           ?= 0
-# Detailed routing stops after three rounds. The first full pass took over
-# an hour for the first round alone, and the markers left are listed.
-export DRT_END_ITERATION   ?= 2
+# Repair on global-route wires routes the whole block globally a second
+# time, which takes about two minutes since the crossbar matrix.
+export GRT_REPAIR          ?= 1
+export CLOCK_NDR           ?= 1
+# Detailed routing ends when no marker is left or after this many rounds.
+export DRT_END_ITERATION   ?= 24
 export ECO_HOLD_MARGIN     ?= 10
 # With ECO_REPAIR = 0 the ECO stage only reports the routed timing and passes
-# the routed database on unchanged, as in the first full pass.
-export ECO_REPAIR          ?= 0
+# the routed database on unchanged, as in the first full pass (r4c).
+export ECO_REPAIR          ?= 1
 # Plain fillers only, because decap cells added after routing can break
 # spacing to the wires. Every Vt needs its own, since a gap takes the implant
 # of its neighbours.
