@@ -245,6 +245,54 @@ to ``build/campion_mwpm/scan_chains.txt``, with each flop's position and
 whether it holds the inverse of the bit shifted in, for the shift
 simulation.
 
+Crossbar matrix
+---------------
+
+The gather crossbar selects the 45 pair weights of 4 bits from the 384
+registered bank data bits, so every data bit reaches one AND-OR term in each
+of the 45 pairs. Left to the global placer, the terms of one pair cluster
+together and every data bit has to visit all 45 clusters. In the global route
+of run r4c the nets of the late bank data registers took 42% of the routing
+demand in the congested south leg, and the crossbar selects another 12%.
+
+We therefore place the crossbar as a matrix before global placement, with
+``flow/crossbar_place.py``:
+
+- The cone of combinational cells behind each of the 180 capture registers
+  is traced back to the registers that feed it. No cone cell serves two
+  pairs once the synthesis buffers in the cones are removed, which lets the
+  data and select nets be buffered again along the placed rows.
+- Each pair gets a column, and each data bit a row, with the north banks'
+  bits in the upper half and the east banks' bits in the lower half. A cell
+  is placed in its pair's column at the mean row of the data bits that it
+  reads, and a capture register at the middle of its bit's rows.
+- The matrix is centred at ``CROSSBAR_CENTER_X`` and ``CROSSBAR_CENTER_Y``
+  and sized so that its cells fill ``CROSSBAR_DENSITY`` of it. Each row of a
+  column is filled from the left, which leaves a strip on the right of every
+  column for the select registers and the repair buffers.
+- The matrix cells are locked during global placement and released after
+  it, so that repair and legalization may still size and move them.
+
+================================ ===============================
+Figure                           Value
+================================ ===============================
+Cells in the matrix              12,600 (180 capture registers)
+Synthesis buffers removed        3,570
+Outline                          60.75 by 63.18 um at (107.62, 48.41) um
+Column width                     1.35 um (25 sites)
+================================ ===============================
+
+``make congestion`` routes the placed database globally with four
+congestion iterations and an adjustment of 0.25 on every layer, which judges
+the change:
+
+=============================== ============= ============ ==========
+Placed database                 Overflow      Wirelength   Worst slack
+=============================== ============= ============ ==========
+Run r4c, crossbar left free     11,024 gcells 1,525 mm     -386.4 ps
+Run r5, crossbar matrix         11 gcells     1,064 mm     -95.9 ps
+=============================== ============= ============ ==========
+
 Stages
 ------
 
@@ -255,7 +303,8 @@ Database                Script                           Content
                                                          macros, pins, taps
 ``3_pdn.odb``           ``flow/pdn.tcl``                 Power grid
 ``4_scan.odb``          ``flow/scan_swap.py``            Scan flops
-``5_gpl.odb``           ``flow/global_place.tcl``,       Port buffers, timing
+``5_gpl.odb``           ``flow/crossbar_place.py``,      Crossbar matrix,
+                        ``flow/global_place.tcl``,       port buffers, timing
                         ``flow/scan_stitch.py``          driven global
                                                          placement, chains
 ``6_dpl.odb``           ``flow/detail_place.tcl``        Repair and detailed

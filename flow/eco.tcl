@@ -19,7 +19,9 @@ set port_misses [report_port_registers]
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $port_misses == 0} {
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO ROUTED setup $setup_slack ps, hold $hold_slack ps, $electrical_misses slew and capacitance misses"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $port_misses == 0 && $electrical_misses == 0} {
   puts "ECO none needed"
   elapsed $start
   write_db $build/9_eco.odb

@@ -30,6 +30,16 @@ if {$hierarchical} {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# UNPACKED ARRAYS
+# read_slang keeps unpacked arrays as memories, and the memory passes of synth
+# merge their write ports into wide words, so the flops of select_bank[45]
+# would be named select_bank[0..2][0..127]. Mapped here, each element keeps
+# its own name (select_bank[44][7]). The element words are split at once,
+# because an element cut to one live bit would otherwise lose its bit index.
+memory_collect
+memory_map
+splitnets {c:$memory*} {%co:+[Q]} {w:*} %i
+
 # GENERIC SYNTHESIS
 # The kit's adder map (FAx1, HAxp5) and the generic ABC pass are left out. A
 # Kogge-Stone carry tree, restructured by ABC for delay, is faster at 1 GHz.
