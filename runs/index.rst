@@ -30,6 +30,9 @@ r4           clock tree   -50.0     -2,976    +2.7      n/a       n/a   20,921  
 r4           global route n/a       n/a       n/a       n/a       n/a   n/a        ``06-registered-ports-r4.rst``
 r4c          global route -416.0    -40,927   -31.4     255       n/a   20,921     ``06-registered-ports-r4.rst``
 r4c          final        -766.2    -95,065   -35.7     n/a       64,052 20,921    ``07-first-full-pass-r4c.rst``
+r5           detail place +2.1      0         n/a       11        n/a   19,858     ``08-crossbar-matrix-r5.rst``
+r5           clock tree   -36.6     -185.7    +3.7      n/a       n/a   20,800     ``08-crossbar-matrix-r5.rst``
+r5           global route -34.3     -211.3    +3.3      0         n/a   20,818     ``08-crossbar-matrix-r5.rst``
 ============ ============ ========= ========= ========= ========= ===== ========== ========================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -48,3 +51,6 @@ the global route of the same clock-tree database with ten congestion
 iterations, no trunk rule and no repair, and it is the database that went on
 to detailed routing. The detailed route of r3 was stopped after its first
 round (70 minutes, about 100,000 markers) to leave the machine to r4.
+
+r5 is the frozen RTL with the crossbar placed as a matrix (flow of commit
+8740364). Its detail place row gives the overflow of ``make congestion``.
