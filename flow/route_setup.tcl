@@ -148,10 +148,26 @@ proc report_port_registers {} {
   return $outside
 }
 
-# Early registers get a buffer on their clock pin, up to three rounds, until
-# they are within the target, which leaves room below the limit for routing.
-# Late ones are only reported.
+# Late registers are moved one level up the tree, from their leaf buffer to
+# the net that drives it, where that brings them nearer the mean. Then early
+# registers get a buffer on their clock pin, up to three rounds, until they
+# are within the target, which leaves room below the limit for routing.
 proc balance_port_registers {} {
+  set lifted 0
+  dict for {pin entry} [port_register_offsets] {
+    if {[lindex $entry 1] <= $::env(PORT_SKEW_TARGET)} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} continue
+    $iterm disconnect
+    $iterm connect $parent
+    incr lifted
+  }
+  estimate_parasitics -placement
+  puts "PORT REGISTERS LIFTED $lifted"
+
   set added 0
   for {set round 0} {$round < 3} {incr round} {
     set early {}
