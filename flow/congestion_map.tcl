@@ -1,4 +1,5 @@
 source flow/route_setup.tcl
+source flow/layer_adjustments.tcl
 
 read_stage $::env(CONGESTION_ODB)
 load_rc
@@ -49,8 +50,7 @@ close $outline
 # GLOBAL ROUTE
 # The layer adjustments are those of the global route stage, so the map
 # shows the usage that the detailed router was given.
-set_global_routing_layer_adjustment M2 $::env(GRT_ADJUSTMENT_M2)
-set_global_routing_layer_adjustment M3-$::env(MAX_SIGNAL_LAYER) $::env(GRT_ADJUSTMENT)
+set_layer_adjustments
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
 
 # HEAT MAP

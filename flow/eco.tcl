@@ -1,4 +1,5 @@
 source flow/route_setup.tcl
+source flow/layer_adjustments.tcl
 set start [clock seconds]
 
 read_stage $build/9_drt.odb
@@ -55,8 +56,7 @@ set before [net_pins $block]
 # The incremental router needs the global routes in memory, so the routed
 # database is first routed globally as in the global route stage (without
 # it, repair stopped with GRT-0703).
-set_global_routing_layer_adjustment M2 $::env(GRT_ADJUSTMENT_M2)
-set_global_routing_layer_adjustment M3-$::env(MAX_SIGNAL_LAYER) $::env(GRT_ADJUSTMENT)
+set_layer_adjustments
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 global_route -start_incremental
 

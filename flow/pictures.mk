@@ -13,7 +13,7 @@ LAYOUT_PNG     ?= doc/layout.png
 # empty (GUI-0072), a known fault of headless OpenROAD sessions.
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -no_splash -threads $(PNR_THREADS)
 
-congestion-map: $(CONGESTION_ODB) flow/congestion_map.tcl flow/congestion_picture.py $(ROUTE_SETUP)
+congestion-map: $(CONGESTION_ODB) flow/congestion_map.tcl flow/layer_adjustments.tcl flow/congestion_picture.py $(ROUTE_SETUP)
 	@mkdir -p $(PICTURE_DIR)
 	CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_CSV=$(PICTURE_DIR)/congestion.csv \
 	  CONGESTION_OUTLINE=$(PICTURE_DIR)/congestion_outline.txt \

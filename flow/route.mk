@@ -35,7 +35,11 @@ export SLVT_LIMIT          ?= 28
 # Detailed routing runs alone and takes most of the time, so it gets more
 # threads than the other stages. Its result depends on the count.
 export ROUTE_THREADS       ?= 12
-export GRT_ADJUSTMENT_M2   ?= 0.25
+# On run r6, with 0.25 on M2 and 0.10 above, global route used 45% of M2 and
+# M3 and 1.5% of M7, and the first round of detailed routing left 73,893
+# markers, half of them on M2 (end-of-line keep-out and shorts at the pins).
+export GRT_ADJUSTMENT_M2   ?= 0.50
+export GRT_ADJUSTMENT_M3   ?= 0.40
 export GRT_ADJUSTMENT      ?= 0.10
 # Ten congestion iterations: on run r4 the router went on for over an hour
 # without clearing the last overflow. With the crossbar matrix the placed
@@ -90,8 +94,8 @@ $(eval $(call content_stamp,cts,$(PNR_DIR)/7_1_tree.odb flow/cts_repair.tcl $(RO
 $(PNR_DIR)/7_cts.odb: $(BUILD)/stamps/cts
 	$(PNR_RUN) -log $(PNR_DIR)/7_2_repair.log flow/cts_repair.tcl
 
-$(eval $(call content_stamp,grt,$(PNR_DIR)/7_cts.odb flow/route.tcl $(ROUTE_SETUP),\
-  $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_REPAIR) $(GRT_REPAIR_SLACK) \
+$(eval $(call content_stamp,grt,$(PNR_DIR)/7_cts.odb flow/route.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
+  $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_REPAIR) $(GRT_REPAIR_SLACK) \
   $(HOLD_MARGIN) $(CLOCK_NDR)))
 $(PNR_DIR)/8_grt.odb: $(BUILD)/stamps/grt
 	ROUTE_STEP=global $(PNR_RUN) -log $(PNR_DIR)/8_grt.log flow/route.tcl
@@ -103,8 +107,8 @@ $(PNR_DIR)/9_drt.odb: $(BUILD)/stamps/drt
 
 # The last misses are repaired on the routed database, and only the nets
 # that the repair touched are routed again.
-$(eval $(call content_stamp,eco,$(PNR_DIR)/9_drt.odb flow/eco.tcl $(ROUTE_SETUP),\
-  $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(DRT_END_ITERATION) \
+$(eval $(call content_stamp,eco,$(PNR_DIR)/9_drt.odb flow/eco.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
+  $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(DRT_END_ITERATION) \
   $(ECO_HOLD_MARGIN) $(ECO_REPAIR) $(ROUTE_THREADS)))
 $(PNR_DIR)/9_eco.odb: $(BUILD)/stamps/eco
 	$(PNR_RUN) -log $(PNR_DIR)/9_eco.log flow/eco.tcl

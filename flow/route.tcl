@@ -1,4 +1,5 @@
 source flow/route_setup.tcl
+source flow/layer_adjustments.tcl
 set start [clock seconds]
 set step $::env(ROUTE_STEP)
 
@@ -38,11 +39,8 @@ if {$step eq "global"} {
   puts "CLOCK TRUNKS WITH NDR $trunks"
 
   # GLOBAL ROUTE
-  # The stock 0.25 on every layer left about 2,500 gcells of overflow beside
-  # the notch corner. M2 keeps it for pin access and the layers above give up
-  # less. pin_access is left to the detailed router, which runs it anyway.
-  set_global_routing_layer_adjustment M2 $::env(GRT_ADJUSTMENT_M2)
-  set_global_routing_layer_adjustment M3-$::env(MAX_SIGNAL_LAYER) $::env(GRT_ADJUSTMENT)
+  # pin_access is left to the detailed router, which runs it anyway.
+  set_layer_adjustments
   global_route -congestion_report_file $build/reports/8_congestion.rpt \
     -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
   estimate_parasitics -global_routing

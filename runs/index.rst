@@ -33,6 +33,10 @@ r4c          final        -766.2    -95,065   -35.7     n/a       64,052 20,921 
 r5           detail place +2.1      0         n/a       11        n/a   19,858     ``08-crossbar-matrix-r5.rst``
 r5           clock tree   -36.6     -185.7    +3.7      n/a       n/a   20,800     ``08-crossbar-matrix-r5.rst``
 r5           global route -34.3     -211.3    +3.3      0         n/a   20,818     ``08-crossbar-matrix-r5.rst``
+r6           synthesis    +164.0    0         -12.4     n/a       n/a   18,413     ``09-second-full-pass-r6.rst``
+r6           detail place +1.5      0         n/a       n/a       n/a   19,877     ``09-second-full-pass-r6.rst``
+r6           clock tree   -16.6     -19.8     +6.1      n/a       n/a   20,804     ``09-second-full-pass-r6.rst``
+r6           global route -12.9     -73.6     +6.0      0         n/a   20,826     ``09-second-full-pass-r6.rst``
 ============ ============ ========= ========= ========= ========= ===== ========== ========================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -54,3 +58,9 @@ round (70 minutes, about 100,000 markers) to leave the machine to r4.
 
 r5 is the frozen RTL with the crossbar placed as a matrix (flow of commit
 8740364). Its detail place row gives the overflow of ``make congestion``.
+A detailed route of r5 on six threads was stopped after 55 minutes, before
+its first round had reported, once r6 had routed globally without overflow.
+
+r6 starts from synthesis again, with the flops named after their array
+elements (commit 9f1af36), and takes the late port registers up one level
+of the clock tree (commit 8fc0a0b). Its RTL is still the frozen one.
