@@ -33,10 +33,12 @@ r4c          final        -766.2    -95,065   -35.7     n/a       64,052 20,921 
 r5           detail place +2.1      0         n/a       11        n/a   19,858     ``08-crossbar-matrix-r5.rst``
 r5           clock tree   -36.6     -185.7    +3.7      n/a       n/a   20,800     ``08-crossbar-matrix-r5.rst``
 r5           global route -34.3     -211.3    +3.3      0         n/a   20,818     ``08-crossbar-matrix-r5.rst``
-r6           synthesis    +164.0    0         -12.4     n/a       n/a   18,413     ``09-second-full-pass-r6.rst``
-r6           detail place +1.5      0         n/a       n/a       n/a   19,877     ``09-second-full-pass-r6.rst``
-r6           clock tree   -16.6     -19.8     +6.1      n/a       n/a   20,804     ``09-second-full-pass-r6.rst``
-r6           global route -12.9     -73.6     +6.0      0         n/a   20,826     ``09-second-full-pass-r6.rst``
+r6           synthesis    +164.0    0         -12.4     n/a       n/a   18,413     ``09-register-names-and-layers-r6.rst``
+r6           detail place +1.5      0         n/a       n/a       n/a   19,877     ``09-register-names-and-layers-r6.rst``
+r6           clock tree   -16.6     -19.8     +6.1      n/a       n/a   20,804     ``09-register-names-and-layers-r6.rst``
+r6           global route -12.9     -73.6     +6.0      0         n/a   20,826     ``09-register-names-and-layers-r6.rst``
+r6           detail route n/a       n/a       n/a       n/a       73,893 n/a       ``09-register-names-and-layers-r6.rst``
+r7           global route -9.5      -50.3     -2.9      0         n/a   20,827     ``09-register-names-and-layers-r6.rst``
 ============ ============ ========= ========= ========= ========= ===== ========== ========================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -63,4 +65,7 @@ its first round had reported, once r6 had routed globally without overflow.
 
 r6 starts from synthesis again, with the flops named after their array
 elements (commit 9f1af36), and takes the late port registers up one level
-of the clock tree (commit 8fc0a0b). Its RTL is still the frozen one.
+of the clock tree (commit 8fc0a0b). Its RTL is still the frozen one. Its
+first round of detailed routing ended with 73,893 markers, and the second was
+stopped at 10%. r7 routes the clock-tree database of r6 with the layer
+adjustments of commit aa260fa.

@@ -11,85 +11,78 @@ closed flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on an L-shaped outline.
 
 ![Routed block](doc/layout.png)
 
-The routed and filled block: weight banks in mirrored pairs on the north and
-east outer edges, the queue in the west leg, the M8 and M9 straps, and the
-notch (shaded) left to the greedy decoder. Both pictures are generated from
-the final database of run r4c, `doc/layout.png` by `make
-layout-picture-final` and `doc/congestion.png` (routed track usage per
-gcell) by `make congestion-map`.
+The routed and filled block of run r4c, the last pass that reached a GDS:
+weight banks in mirrored pairs on the north and east outer edges, the queue
+in the west leg, the M8 and M9 straps, and the notch (shaded) left to the
+greedy decoder. Both pictures are generated from the final database of run
+r4c, `doc/layout.png` by `make layout-picture-final` and
+`doc/congestion.png` (routed track usage per gcell) by `make
+congestion-map`. Neither shows the crossbar matrix of the later runs.
 
 **Status.** The design is not signed off. The RTL is frozen at commit
-b531e59. The first full pass of the flow has run on it: run r4c went from
-synthesis through the clock trees, global and detailed routing, fill, the
-GDS and the hand-off views, and a full `signoff run` was started on the
-result. It reported 26 checks in both modes and all corners before it had
-to be stopped at the end of the session; routing, ir, goals, faults, record
-and levels had not reported. That
-pass is deliberately dirty: global route left 255 gcells of overflow,
-detailed routing was stopped after three rounds with 64,052 markers, and no
-repair ran on the routed wires, so setup misses by 766 ps at SS. The
-function, logic and crossing checks pass on the final netlist. What is open
-is listed with its figure in `signoff/pending` and below.
+b531e59. The first full pass (run r4c) went from synthesis to a GDS, the
+hand-off views and a sign-off run, but its routing did not converge. Runs
+r5 to r7 remove the cause and build the frozen RTL again up to detailed
+routing, which has not finished on them yet. No run after r4c has a GDS, so
+the sign-off figures below are still those of r4c, and `signoff/pending`
+lists each open item with its figure.
 
-The pass ran the targets of `make signoff` one by one in the same build
-folder (`make drt`, `make gds`, then `signoff run` with `--record`,
-`make views`, `make checks` and the pictures side by side), not as one
-`make signoff` from a clean checkout. Its global route came from a copy of
-the clock-tree database routed with the settings that are now the defaults
-in `flow/route.mk`, and the route stamps were rewritten for it.
+Closed since the first pass:
 
-Closed in this pass:
-
-- RTL frozen at b531e59, with the final outline and its derivation from 46%
-  starting utilization in the specification (sections RTL freeze and
-  Floorplan).
-- Bench, coverage (in CI) and mutants pass on the frozen RTL.
-- On the final netlist: gate-level bench from random and all-ones starts,
-  equivalence with the synthesized netlist, structure, crossings (no chain
-  ends on a synchronizer's first stage), grid, macros, antenna, corners,
-  parasitics, placement, power on the workload run, and the constraint
-  checks (sdc, constrained, exceptions) in both modes.
-- Scan shift through all 16 chains of the final netlist (10,466 flops), and
-  the check fails on a netlist with two scan inputs exchanged.
-- SLVT share 0.90%, utilization on the L 51.4%, four-state reset run clean.
+- Global route without overflow (255 gcells in r4c). The gather crossbar is
+  placed as a matrix of pair columns and data-bit rows before global
+  placement (floorplan notes, section Crossbar matrix), which took the
+  judging route of the placed database from 11,024 gcells of overflow and
+  1,525 mm of wire to 11 gcells and 1,064 mm (run r5).
+- Setup at global route from -416.0 ps to -12.9 ps at SS, and hold from
+  -31.4 ps to +6.0 ps (r4c against r6).
+- Port registers within 30 ps of their clock's mean arrival after the clock
+  trees and at global route (r6: 0 of 795 outside, worst -18.3 ps), because
+  late ones now move one level up the tree.
+- Register names: synthesis maps the unpacked arrays before the memory
+  passes, so every flop keeps its element's name. The rtl check passes on an
+  unscanned netlist of this synthesis; the final netlist of a routed pass
+  has not been through it yet.
 
 Open:
 
-- Timing: -766.2 ps setup at SS and -35.7 ps hold at FF (func and shift),
-  13,714 slew misses. No repair ran on the routed wires, and the late bank
-  data registers sit beside their banks instead of among the crossbar loads.
-- Routing: 64,052 markers left after three rounds, 597 shorts in the GDS,
-  DRC failures at the same places.
-- Port registers up to 52.9 ps from the mean clock arrival (sign-off limit
-  50 ps, the specification's 30 ps), and 95.7 ps of clock slew at TT on 45
-  pins (limit 60 ps).
-- Review findings R5 (shift hold at FF) and R10 (channel between banks 4 and
-  5 at 100% of its tracks, `doc/congestion.png`).
-- The `rtl` check, because synthesis renames 55 registers.
+- Detailed routing. Its first round on r6 took 65 minutes at 12 threads and
+  left 73,893 markers, half of them on M2, so global route now gives up more
+  of M2 and M3 (run r7, `runs/09-register-names-and-layers-r6.rst`). No run
+  has yet routed to zero markers.
+- Everything measured on the routed block: setup and hold on extracted wires
+  (r4c: -766.2 ps at SS, -35.7 ps at FF), slew, DRC, LVS, the static IR drop,
+  clock slew, and the sign-off checks that the r4c run did not reach
+  (routing, ir, goals, faults, record, levels).
+- Review findings R5 (shift hold at FF) and R10 (bank channels in the routed
+  congestion map), which need a routed pass.
+- `make signoff` has not yet run from a clean checkout.
 
 ## Targets
 
-Each figure names its run in `runs/index.rst`. Runs r4 and r4c built commit
-b531e59 (the frozen RTL) with the flow of commit 8cb59f8; the sign-off run
-and the project's checks read that result. The bench, coverage and mutant
-figures are from commit 6c0101b, whose RTL is the frozen one.
+Each figure names its run in `runs/index.rst`. All runs build commit b531e59
+(the frozen RTL). Runs r4 and r4c used the flow of commit 8cb59f8, and the
+sign-off run and the project's checks read their result. Run r6 used the
+flow of commit 8fc0a0b and r7 that of commit aa260fa. The bench, coverage
+and mutant figures are from commit 6c0101b, whose RTL is the frozen one, and
+were repeated by CI on commit 8fc0a0b.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS with 5% OCV | setup -766.2 ps at SS and -159.6 ps at FF on the extracted wires, without repair after global route; +1.8 ps at placement (ideal clocks), -50.0 ps after the clock trees | r4, r4c |
+| Core clock | 1.0 GHz at SS with 5% OCV | -9.5 ps at SS and +198.0 ps at FF at global route, after repair; -16.6 ps after the clock trees; +1.5 ps at placement (ideal clocks). On the extracted wires of the first pass, without repair after global route: -766.2 ps at SS | r6, r7, r4c |
 | AXI clock | 500 MHz, divide-by-two of `clk` | timed with the core clock above; `axi_clk` tree balanced to the core tree within 4.7 ps at the clock-tree stage | r4 |
 | Scan shift | 100 MHz | all 16 chains (10,466 flops) shift through the final netlist; shift timing in the sign-off run | r4c, scan shift simulation |
-| Port budgets | 450 ps `prob_*`, 350 ps `ovf_*`, 500 ps `corr_*`, 1.1 ns `s_axi_*` | port registers: 204 of 795 outside 30 ps of the mean on the routed database (worst +52.9 ps) | r4c |
-| Hold | SS and FF | -11.2 ps at SS and -35.7 ps at FF on the extracted wires | r4c |
+| Port budgets | 450 ps `prob_*`, 350 ps `ovf_*`, 500 ps `corr_*`, 1.1 ns `s_axi_*` | port registers: 0 of 795 outside 30 ps of the mean at global route (worst -20.2 ps); on the routed database of the first pass 204 (worst +52.9 ps) | r7, r4c |
+| Hold | SS and FF | -2.9 ps at FF at global route; -11.2 ps at SS and -35.7 ps at FF on the extracted wires of the first pass | r7, r4c |
 | SLVT share | at most 28% of instances | 0.90% | r4c, SLVT check |
-| Starting utilization | 46% | 47.9% for the frozen RTL on the outline derived from the first synthesis; 51.4% placed | r4 |
+| Starting utilization | 46% | 47.9% for the frozen RTL on the outline derived from the first synthesis; 51.2% placed | r4, r6 |
 | Static IR drop | 3% on VDD and VSS | not judged yet on the routed block; 1.9% estimated on the placed block of r3 (assumed activity) | placement record |
 | Power | from the workload | `power` passes on the workload run of the final netlist; its instances sum to 33.4 mW at SS (sign-off's `power/instances.tsv`; glitches left out, macro power as far as Liberty and the limits state it) | sign-off run, r4c |
 | Latency | 50 cycles without bank conflicts | 44 cycles in the bench; 50 computed for a problem after three predecoder rounds | bench |
 | Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | bench |
-| Cells | 88,000 planned after the first synthesis (ceiling 100,000) | 89,085 synthesized | r4 |
-| Coverage | 90% of lines and branches | passes (`coverage`) | sign-off run |
-| Mutants | 26 of 30, 14 of 20 in control | passes (`mutants`) | sign-off run |
+| Cells | 88,000 planned after the first synthesis (ceiling 100,000) | 88,871 synthesized | r6 |
+| Coverage | 90% of lines and branches | passes (`coverage`) | sign-off run, CI |
+| Mutants | 26 of 30, 14 of 20 in control | passes (`mutants`) | sign-off run, CI |
 
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
