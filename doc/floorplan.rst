@@ -318,37 +318,31 @@ after it. ``make congestion`` routes the placed database globally and
 Results
 -------
 
-The figures below are from the placed database of the current netlist, at
-the SS corner with the flow SDC, 5% OCV and ideal clocks. Timing through the
-SRAM macros rests on their typical-only Liberty, so every timing figure is an
-estimate.
+The figures below are from the placed database of run r6, at the SS corner
+with the flow SDC, 5% OCV and ideal clocks. Timing through the SRAM macros
+rests on their typical-only Liberty, so every timing figure is an estimate.
 
 ============================================ ==========================
 Figure                                       Value
 ============================================ ==========================
-Placed instances (4,968 taps included)       96,974
-Standard-cell area                           12,284 um2
-Utilization on the L                         50.1%
-WNS and TNS after detailed placement         -0.4 ps and -0.6 ps
-SLVT share of instances                      0.3%
-Scan chains                                  15 of 560 or 561 flops on
+Placed instances (4,968 taps included)       94,886
+Standard-cell area                           12,703 um2
+Utilization on the L                         51.2%
+WNS and TNS after detailed placement         +1.5 ps and 0 ps
+SLVT share of instances                      0.09%
+Scan chains                                  15 of 691 or 692 flops on
                                              ``clk``, 1 of 89 on
                                              ``axi_clk``
-Global route usage, M2 to M7                 40.4%
-Global route overflow                        9,713
-WNS and TNS at global route                  -336 ps and -25.8 ns
+Global route usage, M2 to M7                 29.6%
+Global route overflow                        0
+WNS and TNS at global route                  -67.5 ps and -1.2 ns
 ============================================ ==========================
 
-The global route overflows around the inner corner of the L, in the south
-leg between the corner and the east banks (x from 116 to 174 um, y from 58 to
-145 um). The gather crossbar and the enumerator meet there, and the router
-also crossed the notch, whose obstructions give it no capacity. With the
-first grid the overflow was 2,534 (656 of it in the notch). Spreading the
-overflow pins from four to eight tracks changed that by 12. The denser grid
-raised it to 9,713, mostly on M2 to M4, because its M5 straps bring twice the
-via stacks down to the rails. The corner must be relieved before routing, by
-spreading the cells there or by a larger outline, and the M5 pitch traded
-against the drop.
+The global route figures come from ``make congestion``, which gives up 25%
+of every layer. Before the crossbar matrix, the same route overflowed around
+the inner corner of the L, in the south leg between the corner and the east
+banks, where the crossbar and the enumerator meet (9,713 gcells on an
+earlier netlist, 11,024 on that of run r4c).
 
 Floorplan check
 ---------------
