@@ -120,3 +120,44 @@ After repair, global route of r7 ends as follows, against -12.9 ps and
 
 The 2.9 ps of hold at FF are left to the repair on the routed wires.
 
+Detailed routing of r7
+----------------------
+
+The first round took 52 minutes at 12 threads (65 for r6) and ended with
+50,680 markers, against 73,893::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing      476    922      0   2693      0   2260      0   1305
+   Short                0   2577     91   1038     42   1355    138    864
+   eolKeepOut           0  12952      0   1882      0   3512      0    736
+   Total wire length on LAYER M2 = 157376 um.
+   Total wire length on LAYER M3 = 282730 um.
+   Total wire length on LAYER M6 = 72852 um.
+   Total wire length on LAYER M7 = 25555 um.
+
+================================ ============ ============
+First round of detailed routing  r6           r7
+================================ ============ ============
+Markers                          73,893       50,680
+Markers on M2                    35,872       22,921
+Shorts                           13,262       6,255
+Runtime at 12 threads            65 min       52 min
+Wire on M6 and M7                61 mm        98 mm
+================================ ============ ============
+
+The end-of-line keep-out on M2 is still the largest group (12,952), at the
+cell pins. The later rounds of r7 had not ended when this record was
+written, so no run after r4c has a routed database yet.
+
+Next
+----
+
+- Route r7 to zero markers. At 52 minutes for the first round, the later
+  rounds over fewer markers, and the ECO stage's own round, this takes most
+  of a session before the sign-off run (about 90 minutes) can start.
+- If the end-of-line keep-out on M2 does not clear, give the densest cells
+  placement padding, or lower the placement density, before the next
+  global placement.
+- Check the final netlist of the new synthesis with the rtl check, and
+  close R5 and R10 on the routed block.
+

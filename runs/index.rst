@@ -39,6 +39,7 @@ r6           clock tree   -16.6     -19.8     +6.1      n/a       n/a   20,804  
 r6           global route -12.9     -73.6     +6.0      0         n/a   20,826     ``09-register-names-and-layers-r6.rst``
 r6           detail route n/a       n/a       n/a       n/a       73,893 n/a       ``09-register-names-and-layers-r6.rst``
 r7           global route -9.5      -50.3     -2.9      0         n/a   20,827     ``09-register-names-and-layers-r6.rst``
+r7           detail route n/a       n/a       n/a       n/a       50,680 n/a       ``09-register-names-and-layers-r6.rst``
 ============ ============ ========= ========= ========= ========= ===== ========== ========================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -68,4 +69,5 @@ elements (commit 9f1af36), and takes the late port registers up one level
 of the clock tree (commit 8fc0a0b). Its RTL is still the frozen one. Its
 first round of detailed routing ended with 73,893 markers, and the second was
 stopped at 10%. r7 routes the clock-tree database of r6 with the layer
-adjustments of commit aa260fa.
+adjustments of commit aa260fa. The detail route rows give the markers after
+the first round.

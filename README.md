@@ -48,8 +48,9 @@ Open:
 
 - Detailed routing. Its first round on r6 took 65 minutes at 12 threads and
   left 73,893 markers, half of them on M2, so global route now gives up more
-  of M2 and M3 (run r7, `runs/09-register-names-and-layers-r6.rst`). No run
-  has yet routed to zero markers.
+  of M2 and M3. On r7 the first round took 52 minutes and left 50,680
+  markers (`runs/09-register-names-and-layers-r6.rst`). No run has yet
+  routed to zero markers.
 - Everything measured on the routed block: setup and hold on extracted wires
   (r4c: -766.2 ps at SS, -35.7 ps at FF), slew, DRC, LVS, the static IR drop,
   clock slew, and the sign-off checks that the r4c run did not reach
