@@ -66,7 +66,7 @@ Each figure names its run in `runs/index.rst`. All runs build commit b531e59
 sign-off run and the project's checks read their result. Run r6 used the
 flow of commit 8fc0a0b and r7 that of commit aa260fa. The bench, coverage
 and mutant figures are from commit 6c0101b, whose RTL is the frozen one, and
-were repeated by CI on commit 8fc0a0b.
+were repeated by CI on commit fdaf397.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
