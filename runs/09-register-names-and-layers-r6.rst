@@ -146,8 +146,9 @@ Wire on M6 and M7                61 mm        98 mm
 ================================ ============ ============
 
 The end-of-line keep-out on M2 is still the largest group (12,952), at the
-cell pins. The later rounds of r7 had not ended when this record was
-written, so no run after r4c has a routed database yet.
+cell pins. The second round reported 40,774 markers at 40% of the block
+after 32 minutes, and was stopped there to end the session, so no run after
+r4c has a routed database yet.
 
 Next
 ----
