@@ -50,7 +50,7 @@ export GRT_REPAIR_SLACK    ?= 15
 # Repair on global-route wires routes the whole block globally a second
 # time, which takes about two minutes since the crossbar matrix.
 export GRT_REPAIR          ?= 1
-# Double width and spacing on the clock trunks (flow/route.tcl). Off since
+# Double width and spacing on the clock trunks (flow/global_route.tcl). Off since
 # run r9: after its second round of detailed routing, all 2,860 rect-only
 # markers and 300 of the 388 metal-spacing markers on M4 lay on the 443
 # trunk nets, 36% of the markers. Without it, global route of the same
@@ -100,16 +100,16 @@ $(eval $(call content_stamp,cts,$(PNR_DIR)/7_1_tree.odb flow/cts_repair.tcl $(RO
 $(PNR_DIR)/7_cts.odb: $(BUILD)/stamps/cts
 	$(PNR_RUN) -log $(PNR_DIR)/7_2_repair.log flow/cts_repair.tcl
 
-$(eval $(call content_stamp,grt,$(PNR_DIR)/7_cts.odb flow/route.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
+$(eval $(call content_stamp,grt,$(PNR_DIR)/7_cts.odb flow/global_route.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_REPAIR) $(GRT_REPAIR_SLACK) \
   $(HOLD_MARGIN) $(CLOCK_NDR)))
 $(PNR_DIR)/8_grt.odb: $(BUILD)/stamps/grt
-	ROUTE_STEP=global $(PNR_RUN) -log $(PNR_DIR)/8_grt.log flow/route.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/8_grt.log flow/global_route.tcl
 
-$(eval $(call content_stamp,drt,$(PNR_DIR)/8_grt.odb flow/route.tcl $(ROUTE_SETUP),\
+$(eval $(call content_stamp,drt,$(PNR_DIR)/8_grt.odb flow/detail_route.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(DRT_END_ITERATION) $(ROUTE_THREADS)))
 $(PNR_DIR)/9_drt.odb: $(BUILD)/stamps/drt
-	ROUTE_STEP=detail $(PNR_RUN) -log $(PNR_DIR)/9_drt.log flow/route.tcl
+	$(PNR_RUN) -log $(PNR_DIR)/9_drt.log flow/detail_route.tcl
 
 # The last misses are repaired on the routed database, and only the nets
 # that the repair touched are routed again.

@@ -1,7 +1,7 @@
 Global route on the repaired tree
 =================================
 
-Global routing (``flow/route.tcl``, step ``global``) reads the repaired clock
+Global routing (``flow/route.tcl``, step ``global``, since split into ``flow/global_route.tcl``) reads the repaired clock
 tree database ``build/campion_mwpm/7_cts.odb`` (-1.4 ps at SS, +5.7 ps hold
 at FF). Signals use M2 to M7 and clock nets M4 to M7. The 348 clock nets that
 drive only tree buffers carry a rule of double width and spacing

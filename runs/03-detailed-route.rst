@@ -1,7 +1,7 @@
 Detailed route of grt-3
 =======================
 
-Detailed routing (``flow/route.tcl``, step ``detail``) started on the grt-3
+Detailed routing (``flow/route.tcl``, step ``detail``, since split into ``flow/detail_route.tcl``) started on the grt-3
 database with 8 threads and at most 64 rounds. The same make call then runs
 fill, the final database and DEF, extraction and the final timing report
 (``flow/finish.tcl``), the GDS stream and the hand-off views.
