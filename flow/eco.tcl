@@ -96,9 +96,24 @@ puts "ECO NETS TO ROUTE $changed"
 global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
 
 # DETAILED ROUTE OF THE CHANGED NETS
+# On a routed block the router can stop with DRT-1231 (a pin without an
+# access point) on nets that the repair did not touch. It then routes every
+# signal net again from the guides that the incremental global route left.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $build/reports/9_eco_drc.rpt \
-  -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+proc eco_detailed_route {build} {
+  detailed_route -output_drc $build/reports/9_eco_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+}
+if {[catch {eco_detailed_route $build} message]} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
+  }
+  puts "ECO DETAILED ROUTE STOPPED ($message); $rerouted nets routed again from their guides"
+  eco_detailed_route $build
+}
 check_antennas -report_file $build/reports/9_eco_antennas.rpt
 
 estimate_parasitics -placement
