@@ -8,6 +8,14 @@ load_constraints
 set_repair_cells
 set block [ord::get_db_block]
 
+# Extraction drops the router's patches from the database in memory (the
+# sign-off routing check found 26,631 M2 minimum-area misses and no patch
+# in r11, whose ECO stage wrote its database after extraction). A stage
+# that changes nothing passes the routed database on as a copy.
+proc pass_routed_database {build} {
+  file copy -force $build/9_drt.odb $build/9_eco.odb
+}
+
 # ROUTED PARASITICS
 # Each corner reads the extracted SPEF on its own, as in the final stage.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -25,13 +33,13 @@ puts "ECO ROUTED setup $setup_slack ps, hold $hold_slack ps, $electrical_misses 
 if {$setup_slack >= 0 && $hold_slack >= 0 && $port_misses == 0 && $electrical_misses == 0} {
   puts "ECO none needed"
   elapsed $start
-  write_db $build/9_eco.odb
+  pass_routed_database $build
   exit
 }
 if {!$::env(ECO_REPAIR)} {
   puts "ECO SKIPPED with setup $setup_slack ps, hold $hold_slack ps, $port_misses port registers outside"
   elapsed $start
-  write_db $build/9_eco.odb
+  pass_routed_database $build
   exit
 }
 
@@ -53,12 +61,11 @@ proc net_pins {block} {
 set before [net_pins $block]
 
 # REPAIR
-# The incremental router needs the global routes in memory, so the routed
-# database is first routed globally as in the global route stage (without
-# it, repair stopped with GRT-0703).
-set_layer_adjustments
-global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
-global_route -start_incremental
+# Repair runs with no global routes in memory. With the incremental router
+# started (global_route -start_incremental), repair stopped with GRT-0703 (no
+# segment connects to the pin position): on the routed database of r11 in
+# the first move of setup repair, and on an earlier copy before any move
+# when the block had not been routed globally first.
 
 # Registers on port paths that the routed tree left early get a buffer on
 # their clock pin, as after the tree.
@@ -84,36 +91,31 @@ detailed_placement
 connect_supplies
 check_placement
 
+# NETS TO ROUTE
+# Every signal net is routed again, from fresh guides. The detailed router
+# does not keep the wires of the unchanged nets once every net has a guide:
+# with only the changed nets' wires removed (1,140 of them), its first round
+# on a copy of r11 had 1.67 million markers at 30% and was stopped.
 set changed 0
 dict for {name pins} [net_pins $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr changed
 }
-puts "ECO NETS TO ROUTE $changed"
-global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
+}
+puts "ECO NETS CHANGED $changed, ROUTED AGAIN $rerouted"
 
-# DETAILED ROUTE OF THE CHANGED NETS
-# On a routed block the router can stop with DRT-1231 (a pin without an
-# access point) on nets that the repair did not touch. It then routes every
-# signal net again from the guides that the incremental global route left.
+# GUIDES AND DETAILED ROUTE
+set_layer_adjustments
+global_route -congestion_report_file $build/reports/9_eco_congestion.rpt \
+  -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 set_thread_count $::env(ROUTE_THREADS)
-proc eco_detailed_route {build} {
-  detailed_route -output_drc $build/reports/9_eco_drc.rpt \
-    -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-}
-if {[catch {eco_detailed_route $build} message]} {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
-  }
-  puts "ECO DETAILED ROUTE STOPPED ($message); $rerouted nets routed again from their guides"
-  eco_detailed_route $build
-}
+detailed_route -output_drc $build/reports/9_eco_drc.rpt \
+  -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build/reports/9_eco_antennas.rpt
 
 estimate_parasitics -placement

@@ -111,8 +111,9 @@ $(eval $(call content_stamp,drt,$(PNR_DIR)/8_grt.odb flow/detail_route.tcl $(ROU
 $(PNR_DIR)/9_drt.odb: $(BUILD)/stamps/drt
 	$(PNR_RUN) -log $(PNR_DIR)/9_drt.log flow/detail_route.tcl
 
-# The last misses are repaired on the routed database, and only the nets
-# that the repair touched are routed again.
+# The last misses are repaired on the extracted timing of the routed
+# database, and the block is then routed again from fresh guides
+# (flow/eco.tcl says why not only the changed nets).
 $(eval $(call content_stamp,eco,$(PNR_DIR)/9_drt.odb flow/eco.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(DRT_END_ITERATION) \
   $(ECO_HOLD_MARGIN) $(ECO_REPAIR) $(ROUTE_THREADS)))
