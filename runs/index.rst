@@ -47,6 +47,11 @@ r9      global route -32.5    -91.8    +4.3      0        n/a    20,902     ``10
 r9      detail route n/a      n/a      n/a       n/a      9,718  n/a        ``10-matrix-density-r8-r9.rst``
 r10     global route -31.0    -107.9   +4.7      0        n/a    n/a        ``10-matrix-density-r8-r9.rst``
 r10     detail route n/a      n/a      n/a       n/a      4,288  n/a        ``10-matrix-density-r8-r9.rst``
+r11     detail place +0.9     0        n/a       n/a      n/a    19,915     ``11-routed-pass-r11.rst``
+r11     clock tree   -42.7    -42.7    +5.8      n/a      n/a    20,864     ``11-routed-pass-r11.rst``
+r11     global route -21.3    -86.7    -3.6      0        n/a    20,902     ``11-routed-pass-r11.rst``
+r11     detail route n/a      n/a      n/a       n/a      0      n/a        ``11-routed-pass-r11.rst``
+r11     final        -38.3    -195.3   -6.1      n/a      43,412 20,902     ``11-routed-pass-r11.rst``
 ======= ============ ======== ======== ========= ======== ====== ========== =======================================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -89,3 +94,9 @@ round (round 1), when it was stopped. r10 routes the clock-tree database of
 r9 without the clock trunks' double-width rule, in a scratch folder. Its
 detail route row gives the markers after the third round (round 2); it was
 stopped in the fourth.
+
+r11 is ``make signoff`` from a fresh clone of commit d8e6a8b with an empty
+build folder. Its ECO stage stopped, and the final row is the routed
+database without the ECO repair, as timed by the sign-off run (extracted
+parasitics). Its DRC figure is the sign-off routing check's marker count
+(the router itself ended at 0); r4c's is the router's.

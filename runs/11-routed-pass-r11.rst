@@ -1,0 +1,196 @@
+Run r11: the first detailed route to zero markers, and a full sign-off run
+==========================================================================
+
+Run ``r11`` is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit d8e6a8b, with an empty build folder: synthesis of the frozen RTL
+(commit b531e59), the flow of r9 with the clock trunks' double-width rule
+off (r10), detailed routing in a script of its own, and the ECO stage with a
+second detailed route when the first stops. The clone was made at commit
+9c31de0 and moved on to d8e6a8b during synthesis; the only file that
+changed, ``flow/eco.tcl``, is read two hours later by the ECO stage.
+
+Timeline, on 15 cores (8 threads for placement and the tree, 14 for
+detailed routing)::
+
+   18:46  start         18:56  detail place    19:15  clock trees done
+   19:25  global route  20:10  detailed route  20:26  ECO stage stops
+
+The ECO stage stopped (see below), and ``make signoff ECO_REPAIR=0
+SIGNOFF_ARGS=--record`` went on in the same clone at 20:47: the content
+stamps kept every stage up to the routed database, the ECO stage passed it
+on unchanged, and fill, the GDS, the hand-off views, the sign-off run
+(22:12) and the project's checks followed.
+
+Repeat of r9
+------------
+
+Synthesis gave the netlist of r9 to the byte. Global placement did not
+repeat exactly at the same 8 threads: its log reads the same, but the
+databases differ, and legalization ends at 785,186.8 um of wire against
+785,160.3 um in r9. Everything after placement is therefore a new run,
+with figures close to r9's:
+
+================================ ============ ============
+Stage                            r9           r11
+================================ ============ ============
+Detail place, WNS (ideal)        +0.9 ps      +0.9 ps
+Clock trees, setup WNS at SS     -42.7 ps     -42.7 ps
+Clock trees, hold WNS at FF      +5.8 ps      +5.8 ps
+Global route, setup WNS at SS    -32.5 ps     -21.3 ps
+Global route, setup TNS at SS    -91.8 ps     -86.7 ps
+Global route, hold WNS at FF     +4.3 ps      -3.6 ps
+Global route, overflow           0            0
+Global route, wire               1,127 mm     1,127 mm
+Port registers, worst offset     +20.1 ps     -20.2 ps
+================================ ============ ============
+
+r9 carried the trunk rule; r11 has none, like r10. The hold repair after
+global route left -3.6 ps at FF (3 endpoints, -3.8 ps in all).
+
+Detailed route
+--------------
+
+Six rounds, 39 minutes, a peak of 18.0 GB, and no marker left::
+
+   [INFO DRT-0199]   Number of violations = 30569.
+   [INFO DRT-0199]   Number of violations = 5640.
+   [INFO DRT-0199]   Number of violations = 4230.
+   [INFO DRT-0199]   Number of violations = 106.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 07:42:45, elapsed time = 00:39:07, memory = 15452.91 (MB), peak = 18024.47 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+================ ======== ======== ======== ======== ======== ========
+Round            0        1        2        3        4        5
+================ ======== ======== ======== ======== ======== ========
+Markers          30,569   5,640    4,230    106      3        0
+Minutes          12.2     13.5     9.5      3.5      0.4      0.1
+================ ======== ======== ======== ======== ======== ========
+
+The marker reports of rounds 1 to 3 show the same mix as r10: after
+round 1, 2,271 M2 end-of-line keep-out and 692 M3 spacing markers, 656 of
+those within 0.54 um of an M5 strap. Round 3 took them to 106 (45 of them
+M2 end-of-line keep-out), and rounds 4 and 5 to 3 and 0.
+
+The ECO stage
+-------------
+
+On the routed database, with extracted parasitics, before repair::
+
+   CORNER slow setup WNS    -38.3 TNS     -436.5  hold WNS      3.6 TNS        0.0
+   CORNER fast setup WNS    182.3 TNS        0.0  hold WNS     -6.1 TNS      -13.7
+   PORT REGISTERS 795, 0 outside 30 ps, worst -21.4 ps
+   ECO ROUTED setup -38.3331146136142 ps, hold -6.099176743603099 ps, 288 slew and capacitance misses
+
+Repair of slew and capacitance went through (125 buffers on 84 nets), and
+setup repair stopped in its first move::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 80 GRT-0703
+
+The stage had started the incremental global router
+(``global_route -start_incremental``) after routing the block globally
+once more. A copy of the routed database then served two trials of the
+stage, on 6 and 7 threads while the sign-off run used the rest:
+
+- Repair with no global routes in memory runs through: 125 buffers for
+  slew, setup from -38.3 ps to -29.1 ps (5 endpoints left, the worst at the
+  enable of the clock gate ``u_assembly.g_entry[2].g_tail.u_gate.u_icg``),
+  205 hold buffers, 201.8 um of total displacement in legalization, 1,140
+  nets with changed pins.
+- Wires removed from those 1,140 nets only, a new global route, and
+  detailed routing: the router made track assignments for every net and
+  had 1,667,949 markers at 30% of its first round, since every net had a
+  guide while 96,680 still had their wires. It was stopped.
+- Every signal wire removed (97,820 nets), a new global route and a full
+  detailed route: see the last section.
+
+``flow/eco.tcl`` now repairs without the incremental router and routes the
+whole block again after the repair.
+
+Sign-off
+--------
+
+``signoff run signoff/campion_mwpm.toml -j 8 --record``, about an hour
+(the routing check, the last of the long ones, ended 3,633 s in)::
+
+   SIGNOFF FAIL campion_mwpm (not signed off): 18 passed; failed: rtl, ir, clocks, goals, faults, record; open: routing, drc, lvs, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The six failed checks fail only on their pending rows, which nothing
+failed under any more (``fail pending/*: nothing fails under the pending
+row campion_mwpm:rtl: remove the row``). Those rows are removed. The lock
+check had no lock to compare in the clone; ``signoff lock`` in the project
+passes (``LOCK PASS``).
+
+========== ======= ===============================================================
+Check      Verdict r11 figure
+========== ======= ===============================================================
+rtl        pass    8 of 8 with the pending row gone; the final netlist keeps its
+                   element names (first time on a routed pass)
+ir         pass    1.43% (8.99 mV) on VDD at bank 3, 0.95% on VSS (limit 3%)
+clocks     pass    port skew 43.1 ps at SS (limit 50), clock slew 48.2 ps at TT
+                   (limit 60)
+goals      pass    9.03 cycles a problem (limit 12), 44 cycles latency (limit 50)
+power      pass    81.28 mW at SS on the workload run, 73.39 mW of it in the
+                   macros
+lvs        open    no short, no open of 98,014 nets; 6 database shapes on M2
+                   missing from the GDS
+slack      open    setup -38.3 ps at SS (25 endpoints), hold -6.1 ps at FF in
+                   func and shift (5 endpoints)
+electrical open    287 slew misses at SS, 14 at TT and FF, 1 capacitance miss
+routing    open    43,412 markers in the sign-off check, none in the router's
+drc        open    36,002 judged markers on 116 of 576 windows
+========== ======= ===============================================================
+
+Findings:
+
+- Routing. The sign-off check reports 26,631 minimum-area misses on M2
+  (30,684 on M2 to M6) and notes ``no wire has a patch: extract_parasitics
+  drops them, so write the database and the DEF before it``. The finishing
+  stage already writes before extraction, but the ECO stage wrote its
+  database after extracting, so the patches were gone before fill.
+  ``flow/eco.tcl`` now copies the routed database when it repairs nothing.
+  The 12,701 corner-spacing misses on M2 to M7 are not explained: the
+  router reported none, and no stage after it moves a wire.
+- DRC. 32,396 markers of V1.M2.EN.2 (M2 enclosure of V1 on one side,
+  5 nm). At the marker at (164.709, 75.645) um the GDS holds a VIA12 under a
+  VIA23 on a BUFx6f pin, with no M2 wire: the two via pads reach exactly
+  5 nm past the cut, and the deck shrinks that strip by 2.5 nm from each
+  side before it counts, so 5 nm is not enough. Stock blocks have none. The
+  other judged rules are M3.S.6 (2,901), M2.S.6 (662), V1.S.3 (39), M2.S.2
+  (2) and M4.S.2 (2).
+- LVS. The six M2 shapes that the GDS lacks are each at the SI pin of an
+  SDFHx1_ASAP7_75t_L flop, at the same place in the cell, where a router
+  wire on M2 ends in a 3 nm stub with no end extension; the DEF of net
+  ``_002684_`` reads ``VIA23 ( 118560 * ) ( 118557 * 0 )``.
+- Electrical. The worst 14 slews (6.0 ns at every corner) are on net
+  ``_082568_``, which a single TIELOx1 drives to unused write-data inputs
+  of several SRAM banks and to constant register inputs across the block.
+  The netlist has one tie cell for each level.
+- Slack. The setup misses are the bank table register to the SRAM write
+  enable and clock-gate enables. A clock gate's clock pin arrives early:
+  the final stage's worst setup skew pairs
+  ``u_gather.u_scheduler.pending[27]`` at 534.9 ps with
+  ``u_gather.u_address_gate.u_icg/CLK`` at 232.6 ps. The hold misses are scan-in paths between ``address_bank``
+  registers at FF, in both modes, so review finding R5 stays open.
+
+The project's checks
+--------------------
+
+``make checks`` on the final database (after the sign-off run)::
+
+   XCHECK PASS
+   slvt_share: PASS SLVT share 0.91% (limit 28%)
+   SCAN PASS 16 chains, 1392 shift cycles
+   clock_report: PASS (port registers within 30 ps, trees within 30 ps)
+
+Clock trees on the final database with its SPEF, at SS::
+
+   clock     sinks buffers    min ps   mean ps    max ps  skew ps  max load
+   clk       10390    3204     433.3     484.4     551.5    118.2        24
+   axi_clk      93      37     479.4     491.7     496.3     16.9        15
+   axi_clk mean insertion minus clk mean insertion: 7.3 ps (limit 30)
+
+The ``axi_clk`` tree's mean insertion is within 7.3 ps of the core tree's
+at SS (-2.1 ps on the clock-tree database at SS, 8.6 ps at FF).
