@@ -194,3 +194,24 @@ Clock trees on the final database with its SPEF, at SS::
 
 The ``axi_clk`` tree's mean insertion is within 7.3 ps of the core tree's
 at SS (-2.1 ps on the clock-tree database at SS, 8.6 ps at FF).
+
+Pictures and review finding R10
+-------------------------------
+
+``make congestion-map layout-picture-final`` on a copy of the final
+database gave ``doc/congestion.png`` and ``doc/layout.png``. (The same
+targets without ``ECO_REPAIR=0`` started the ECO stage again, since its
+stamp holds that setting; it was stopped before it wrote anything.)::
+
+   tiles outside macros and notch 103622, at or above 100% 474, worst 100.0% at (  14.0,  151.3) um
+   channel banks 0 and 1 x   18.9 to   35.0, y  187.9 to  229.9 um, tiles 2044, mean  44.7%, worst  75.0% at (  24.2,  191.8) um
+   channel banks 2 and 3 x   81.5 to   97.7, y  187.9 to  229.9 um, tiles 2044, mean  55.5%, worst  85.7% at (  83.5,  194.7) um
+   channel banks 4 and 5 x  198.2 to  214.4, y   71.3 to  113.3 um, tiles 2072, mean  52.0%, worst  91.4% at ( 201.5,   72.1) um
+   channel banks 6 and 7 x  198.2 to  214.4, y    3.2 to   45.2 um, tiles 2044, mean  67.3%, worst  94.6% at ( 199.8,   44.7) um
+
+No channel gcell reaches 100% (r4c: 100.0% at the opening of the channel
+between banks 4 and 5), and the block routed with no router marker, so
+review finding R10 is closed for the bank channels. The openings of the
+east channels stay high (91.4% and 94.6%), next to the crossbar region,
+the largest area of high usage in the map.
+

@@ -11,89 +11,87 @@ closed flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on an L-shaped outline.
 
 ![Routed block](doc/layout.png)
 
-The routed and filled block of run r4c, the last pass that reached a GDS:
-weight banks in mirrored pairs on the north and east outer edges, the queue
-in the west leg, the M8 and M9 straps, and the notch (shaded) left to the
-greedy decoder. Both pictures are generated from the final database of run
-r4c, `doc/layout.png` by `make layout-picture-final` and
-`doc/congestion.png` (routed track usage per gcell) by `make
-congestion-map`. Neither shows the crossbar matrix of the later runs.
+The routed and filled block of run r11: weight banks in mirrored pairs on
+the north and east outer edges, the queue in the west leg, the M8 and M9
+straps, and the notch (shaded) left to the greedy decoder. Both pictures are generated from the final database of r11,
+`doc/layout.png` by `make layout-picture-final` and `doc/congestion.png`
+(routed track usage per gcell) by `make congestion-map`.
 
 **Status.** The design is not signed off. The RTL is frozen at commit
-b531e59. The first full pass (run r4c) went from synthesis to a GDS, the
-hand-off views and a sign-off run, but its routing did not converge. Runs
-r5 to r9 remove the causes found so far and build the frozen RTL again up to
-detailed routing, which has not finished on any of them. Its rounds took
-about an hour each until r10 took the clock trunks' double-width rule off
-(14 minutes a round). No run after r4c has a GDS, so
-the sign-off figures below are still those of r4c, and `signoff/pending`
-lists each open item with its figure.
+b531e59. Run r11 is `make signoff` from a fresh clone of commit d8e6a8b
+with an empty build folder: it routed the block to zero router markers in
+six rounds (39 minutes), streamed the GDS, wrote the hand-off views, ran
+`signoff run` in full in both modes at SS, TT and FF on extracted
+parasitics, and ran the project's checks. The ECO stage stopped with
+GRT-0703 in that run, so the sign-off run read the routed database without
+the ECO repair (`make signoff ECO_REPAIR=0` in the same clone). The
+verdict is `SIGNOFF FAIL`; the checks that failed did so only on pending
+rows that nothing failed under any more, and those rows are gone. Five
+checks stay open, each in `signoff/pending` with its figure
+(`runs/11-routed-pass-r11.rst`).
 
-Closed since the first pass:
+Closed in r11:
 
-- Global route without overflow (255 gcells in r4c). The gather crossbar is
-  placed as a matrix of pair columns and data-bit rows before global
-  placement (floorplan notes, section Crossbar matrix), which took the
-  judging route of the placed database from 11,024 gcells of overflow and
-  1,525 mm of wire to 11 gcells and 1,064 mm (run r5).
-- Setup at global route from -416.0 ps to -12.9 ps at SS, and hold from
-  -31.4 ps to +6.0 ps (r4c against r6).
-- Port registers within 30 ps of their clock's mean arrival after the clock
-  trees and at global route (r6: 0 of 795 outside, worst -18.3 ps), because
-  late ones now move one level up the tree.
-- Register names: synthesis maps the unpacked arrays before the memory
-  passes, so every flop keeps its element's name. The rtl check passes on an
-  unscanned netlist of this synthesis; the final netlist of a routed pass
-  has not been through it yet.
+- Detailed routing ends: 30,569 markers after the first round, 0 after
+  the sixth, at 18.0 GB peak on 14 threads.
+- LVS shorts and opens: none in the GDS (r4c: 597 shorts).
+- Register names: the rtl check passes on the final netlist.
+- Static IR drop: 1.43% on VDD and 0.95% on VSS (limit 3%).
+- Clocks: port skew 43.1 ps at SS (limit 50), clock slew 48.2 ps at TT
+  (limit 60); the project's clock check passes on the final database with
+  its SPEF (port registers within 30 ps, `axi_clk` within 7.3 ps of the
+  core tree's mean insertion).
+- Goals, power and the scan shift through all 16 chains of the final
+  netlist.
+- Review finding R10: no gcell in the four bank channels reaches 100% of
+  its tracks on the routed block (worst 94.6% at the opening of the channel
+  between banks 6 and 7, 91.4% between banks 4 and 5; r4c: 100%). The
+  largest region of high usage is the crossbar west of banks 4 to 7; 474
+  gcells outside the macros are at 100%.
 
 Open:
 
-- Detailed routing. No run has yet routed to zero markers. The first round
-  left 73,893 markers on r6, 50,680 on r7 (after layer adjustments that
-  move wire from M2 and M3 to M4 to M7) and 42,140 on r9 (after a
-  placement blockage that keeps other cells out of the crossbar matrix);
-  the second round left 15,078 on r8 (r7's global route again) and 9,718
-  on r9, at over an hour a round. The marker report of r9 put 36% of the
-  markers, and all the rect-only ones, on the clock trunks' double-width
-  rule. Without it (r10, commit a97a34b) a round takes 14 minutes instead
-  of 43 to 72, and the second and third rounds left 5,905 and 4,288
-  markers; r10 was stopped in its fourth round to end the session. The via stacks under the M5 power
-  straps and pin access on M2 remain as causes
-  (`runs/10-matrix-density-r8-r9.rst`).
-- Everything measured on the routed block: setup and hold on extracted wires
-  (r4c: -766.2 ps at SS, -35.7 ps at FF), slew, DRC, LVS, the static IR drop,
-  clock slew, and the sign-off checks that the r4c run did not reach
-  (routing, ir, goals, faults, record, levels).
-- Review findings R5 (shift hold at FF) and R10 (bank channels in the routed
-  congestion map), which need a routed pass.
-- `make signoff` has not yet run from a clean checkout.
+- Slack without the ECO repair: setup -38.3 ps at SS (25 endpoints), hold
+  -6.1 ps at FF in func and in shift (5 scan-in endpoints), so review finding
+  R5 is not closed. The ECO stage now repairs without the incremental
+  global router, which stopped it, and routes the block again afterwards; a
+  trial on a copy of r11's routed database took setup to -29.1 ps (clock
+  gate enables) before routing, and its routed result is in the run record.
+- Routing in the sign-off check: 30,684 minimum-area misses, because the
+  ECO stage wrote its database after extraction, which drops the router's
+  patches (fixed in `flow/eco.tcl`, not yet rerun), and 12,701
+  corner-spacing misses that the router did not report.
+- DRC: 32,396 V1.M2.EN.2 markers on the sampled windows, where M2 reaches
+  exactly 5 nm past a V1 cut at stacked via pads, and five smaller rules;
+  LVS: six M2 stubs of 3 nm missing from the GDS.
+- Electrical: 287 slew misses at SS; the worst are on one tie-low net that
+  a single TIELOx1 drives across the block.
 
 ## Targets
 
 Each figure names its run in `runs/index.rst`. All runs build commit b531e59
-(the frozen RTL). Runs r4 and r4c used the flow of commit 8cb59f8, and the
-sign-off run and the project's checks read their result. Run r6 used the
-flow of commit 8fc0a0b, r7 that of commit aa260fa and r9 that of commit
-cd42623. The bench, coverage
-and mutant figures are from commit 6c0101b, whose RTL is the frozen one, and
-were repeated by CI on commits fdaf397 and cd42623.
+(the frozen RTL). Run r11 used the flow of commit d8e6a8b, from a fresh
+clone, and its sign-off run and the project's checks read its result
+without the ECO repair. Runs r4 and r4c used the flow of commit 8cb59f8, r9
+that of commit cd42623. The bench, coverage and mutant figures were
+repeated by the sign-off run of r11 and by CI on commit cd42623.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS with 5% OCV | -32.5 ps at SS and +202.7 ps at FF at global route, after repair; -42.7 ps after the clock trees; +0.9 ps at placement (ideal clocks). r7 had -9.5 ps at global route. On the extracted wires of the first pass, without repair after global route: -766.2 ps at SS | r9, r7, r4c |
-| AXI clock | 500 MHz, divide-by-two of `clk` | timed with the core clock above; `axi_clk` tree balanced to the core tree within 4.7 ps at the clock-tree stage | r4 |
-| Scan shift | 100 MHz | all 16 chains (10,466 flops) shift through the final netlist; shift timing in the sign-off run | r4c, scan shift simulation |
-| Port budgets | 450 ps `prob_*`, 350 ps `ovf_*`, 500 ps `corr_*`, 1.1 ns `s_axi_*` | port registers: 0 of 795 outside 30 ps of the mean at global route (worst +20.1 ps in r9, -20.2 ps in r7); on the routed database of the first pass 204 (worst +52.9 ps) | r9, r7, r4c |
-| Hold | SS and FF | +4.3 ps at FF at global route (r7: -2.9 ps); -11.2 ps at SS and -35.7 ps at FF on the extracted wires of the first pass | r9, r7, r4c |
-| SLVT share | at most 28% of instances | 0.90% | r4c, SLVT check |
+| Core clock | 1.0 GHz at SS with 5% OCV | -38.3 ps at SS on extracted wires (25 endpoints, no ECO repair), +134.3 ps at TT, +199.2 ps at FF; -21.3 ps at global route after repair; -42.7 ps after the clock trees; +0.9 ps at placement (ideal clocks) | r11 sign-off run, r11 |
+| AXI clock | 500 MHz, divide-by-two of `clk` | timed with the core clock; `axi_clk` mean insertion 7.3 ps from the core tree's at SS on the final database (491.7 ps against 484.4 ps) | r11, clock check |
+| Scan shift | 100 MHz | all 16 chains (10,466 flops) shift through the final netlist; shift setup passes at every corner; shift hold -6.1 ps at FF (5 endpoints) | r11 sign-off run, scan shift simulation |
+| Port budgets | 450 ps `prob_*`, 350 ps `ovf_*`, 500 ps `corr_*`, 1.1 ns `s_axi_*` | port registers: 0 of 795 outside 30 ps of the mean on the final database (worst -21.4 ps); sign-off port skew 43.1 ps at SS (limit 50) | r11, clock check, sign-off run |
+| Hold | SS and FF | +3.6 ps at SS, -6.1 ps at FF (5 endpoints) on extracted wires, no ECO repair | r11 sign-off run |
+| SLVT share | at most 28% of instances | 0.91% | r11, SLVT check |
 | Starting utilization | 46% | 47.9% for the frozen RTL on the outline derived from the first synthesis; 51.2% placed | r4, r6 |
-| Static IR drop | 3% on VDD and VSS | not judged yet on the routed block; 1.9% estimated on the placed block of r3 (assumed activity) | placement record |
-| Power | from the workload | `power` passes on the workload run of the final netlist; its instances sum to 33.4 mW at SS (sign-off's `power/instances.tsv`; glitches left out, macro power as far as Liberty and the limits state it) | sign-off run, r4c |
-| Latency | 50 cycles without bank conflicts | 44 cycles in the bench; 50 computed for a problem after three predecoder rounds | bench |
-| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | bench |
-| Cells | 88,000 planned after the first synthesis (ceiling 100,000) | 88,871 synthesized | r6 |
-| Coverage | 90% of lines and branches | passes (`coverage`) | sign-off run, CI |
-| Mutants | 26 of 30, 14 of 20 in control | passes (`mutants`) | sign-off run, CI |
+| Static IR drop | 3% on VDD and VSS | 1.43% on VDD (8.99 mV at bank 3), 0.95% on VSS, with ideal supplies at the M9 pins | r11 sign-off run |
+| Power | from the workload | 81.28 mW at SS on the workload run, 73.39 mW of it in the macros (glitches left out, macro power as far as Liberty and the limits state it) | r11 sign-off run |
+| Latency | 50 cycles without bank conflicts | 44 cycles in the bench; 50 computed for a problem after three predecoder rounds | r11 sign-off run (`goals`) |
+| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | r11 sign-off run (`goals`) |
+| Cells | 88,000 planned after the first synthesis (ceiling 100,000) | 88,862 synthesized | r11 sign-off run |
+| Coverage | 90% of lines and branches | passes (`coverage`) | r11 sign-off run, CI |
+| Mutants | 26 of 30, 14 of 20 in control | passes (`mutants`) | r11 sign-off run, CI |
 
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
@@ -130,9 +128,11 @@ the others are present.
 
 Every stage reruns when the content of its inputs changes, not their dates, so
 a fresh checkout rebuilds only what differs. Each route stage also reruns when
-one of its own settings in `flow/route.mk` changes. Thread counts are pinned
-so that runs repeat exactly: `NUM_THREADS` (8 by default) for every stage but
-detailed routing, which runs alone on `ROUTE_THREADS` (14).
+one of its own settings in `flow/route.mk` changes. Thread counts are pinned:
+`NUM_THREADS` (8 by default) for every stage but detailed routing, which runs
+alone on `ROUTE_THREADS` (14). Runs still do not repeat to the last digit:
+from the same netlist, global placement of r11 ended 27 um of wire away from
+r9's at the same 8 threads.
 
 CI runs `.ci/run`, which calls `make ci`:
 
