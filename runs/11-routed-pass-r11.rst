@@ -104,7 +104,7 @@ stage, on 6 and 7 threads while the sign-off run used the rest:
   had 1,667,949 markers at 30% of its first round, since every net had a
   guide while 96,680 still had their wires. It was stopped.
 - Every signal wire removed (97,820 nets), a new global route and a full
-  detailed route: see the last section.
+  detailed route: see the section ECO trial below.
 
 ``flow/eco.tcl`` now repairs without the incremental router and routes the
 whole block again after the repair.
@@ -214,4 +214,76 @@ between banks 4 and 5), and the block routed with no router marker, so
 review finding R10 is closed for the bank channels. The openings of the
 east channels stay high (91.4% and 94.6%), next to the crossbar region,
 the largest area of high usage in the map.
+
+ECO trial
+---------
+
+The third trial of the ECO stage (the flow of commit 9a21c7f without its
+copy of the database for the no-repair case) ran on a copy of r11's routed
+database, on 7 threads, beside the sign-off run. Repair as in the first
+trial, then every signal wire removed and the block routed again::
+
+   ECO NETS CHANGED 1140, ROUTED AGAIN 97820
+   [INFO DRT-0199]   Number of violations = 29329.
+   [INFO DRT-0199]   Number of violations = 5228.
+   [INFO DRT-0199]   Number of violations = 3978.
+   [INFO DRT-0199]   Number of violations = 85.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 06:25:02, elapsed time = 00:59:01, memory = 18867.26 (MB), peak = 20566.37 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   PORT REGISTERS 795, 0 outside 30 ps, worst -18.5 ps
+   RUNTIME 80.5 min
+
+The stage wrote its database and then stopped on ``invalid command name
+"_ITERATIONS)"``: ``flow/eco.tcl`` had been edited while the stage ran, and
+OpenROAD went on reading the longer file past its old end. The database
+was written before that point. The result depends on the thread count, so
+``make eco`` on 14 threads will not repeat it exactly.
+
+The finishing stage (``flow/finish.tcl``: fill, extraction, one SPEF read
+for each corner) on that database, in the same scratch folder, reports::
+
+   CORNER slow setup WNS    -28.5 TNS     -283.9  hold WNS      9.5 TNS        0.0
+   CORNER fast setup WNS    213.3 TNS        0.0  hold WNS     -4.9 TNS       -6.4
+
+================================ ============ ============
+Finishing stage report           r11          ECO trial
+================================ ============ ============
+Setup WNS at SS                  -38.3 ps     -28.5 ps
+Setup TNS at SS                  -195.0 ps    -283.9 ps
+Hold WNS at FF                   -6.1 ps      -4.9 ps
+Hold TNS at FF                   -14.1 ps     -6.4 ps
+Slew misses at SS                287          125
+Capacitance misses at SS         1            0
+Port registers, worst offset     -21.4 ps     -18.5 ps
+================================ ============ ============
+
+These are the flow's own reports, not a sign-off run. The ECO repair did
+not close timing: the repair was judged on the wires before they were all
+routed again, so 10 ps of hold margin left -4.9 ps on the new wires, setup
+stays held by the clock-gate enables, and the worst slews (5.8 ns) are
+still on the tie-low net, which the repair left as it was.
+
+Next
+----
+
+- ``make signoff`` again from the saved routed database with the new ECO
+  stage (about 2.5 hours), for the sign-off figures of the repaired block
+  and the router's patches kept.
+- One tie cell per load, or per macro, in place of the single TIELOx1 and
+  TIEHIx1 (``repair_tie_fanout`` after the floorplan); this moves placement,
+  so it needs a run from the floorplan on.
+- Clock-gate enables: a gate's clock pin can arrive about 300 ps before
+  the registers that launch its enable (232.6 ps against 534.9 ps in the
+  worst pair of the final report). Placing the gates lower in the tree,
+  or delaying their clock pins, is the next thing to judge at the
+  clock-tree stage.
+- V1.M2.EN.2 and the corner-spacing markers of the sign-off routing check:
+  compare the router's via and end-of-line settings with a stock ASAP7
+  block, which has none.
+- The six M2 stubs that the GDS loses: how the DEF reader treats a wire of
+  3 nm with no end extension.
+- ``scan_in[6]`` and ``scan_in[9]`` reach logic with no port buffer.
 

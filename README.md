@@ -13,9 +13,10 @@ closed flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on an L-shaped outline.
 
 The routed and filled block of run r11: weight banks in mirrored pairs on
 the north and east outer edges, the queue in the west leg, the M8 and M9
-straps, and the notch (shaded) left to the greedy decoder. Both pictures are generated from the final database of r11,
-`doc/layout.png` by `make layout-picture-final` and `doc/congestion.png`
-(routed track usage per gcell) by `make congestion-map`.
+straps, and the notch (shaded) left to the greedy decoder. Both pictures are
+generated from the final database of r11, `doc/layout.png` by `make
+layout-picture-final` and `doc/congestion.png` (routed track usage per
+gcell) by `make congestion-map`.
 
 **Status.** The design is not signed off. The RTL is frozen at commit
 b531e59. Run r11 is `make signoff` from a fresh clone of commit d8e6a8b
