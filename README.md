@@ -75,7 +75,8 @@ Each figure names its run in `runs/index.rst`. All runs build commit b531e59
 clone, and its sign-off run and the project's checks read its result
 without the ECO repair. Runs r4 and r4c used the flow of commit 8cb59f8, r9
 that of commit cd42623. The bench, coverage and mutant figures were
-repeated by the sign-off run of r11 and by CI on commit cd42623.
+repeated by the sign-off run of r11 and by CI (`.ci/run` with an empty
+HOME on a fresh clone) on commit fa9c5fe.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
