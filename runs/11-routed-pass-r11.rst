@@ -151,8 +151,9 @@ Findings:
   stage already writes before extraction, but the ECO stage wrote its
   database after extracting, so the patches were gone before fill.
   ``flow/eco.tcl`` now copies the routed database when it repairs nothing.
-  The 12,701 corner-spacing misses on M2 to M7 are not explained: the
-  router reported none, and no stage after it moves a wire.
+  The 12,701 corner-spacing misses on M2 to M7 were not explained at first,
+  since the router reported none; the ECO trial below shows that they go
+  with the patches too.
 - DRC. 32,396 markers of V1.M2.EN.2 (M2 enclosure of V1 on one side,
   5 nm). At the marker at (164.709, 75.645) um the GDS holds a VIA12 under a
   VIA23 on a BUFx6f pin, with no M2 wire: the two via pads reach exactly
@@ -265,6 +266,21 @@ not close timing: the repair was judged on the wires before they were all
 routed again, so 10 ps of hold margin left -4.9 ps on the new wires, setup
 stays held by the clock-gate enables, and the worst slews (5.8 ns) are
 still on the tie-low net, which the repair left as it was.
+
+``signoff run --only routing,slack,electrical,clocks -j 14`` in a scratch
+clone, with that final database in place of r11's, agrees with the
+finishing report::
+
+   fail setup/func/SS: -0.028466 ns (at least 0), u_gather.address_bank[61]$_SDFF_PN0_/QN to u_gather.read_row_q[41]$_DFF_P_/D; 22 of 21769 endpoints miss, by 0.2839 ns in all
+   fail hold/func/FF: -0.004877 ns (at least 0), u_gather.read_row_q[42]$_DFF_P_/QN to u_gather.address_bank[350]$_SDFF_PN0_/SI; 2 of 21767 endpoints miss, by 0.006392 ns in all
+   fail slew/func/SS: 120 pins over; worst _160797_/A 5.768 ns (at most 0.32), u_dispatch.position[3][2]$_DFF_P_/D 5.109 ns (at most 0.32)
+
+The capacitance items pass; ``port_buffers`` fails as in r11. The routing
+check passes on this database with no marker at all (``rules 0
+violations``, 0 shorts, 0 of 98,343 nets open), against 43,412 on r11's
+final database, and the clocks check passes. So the corner-spacing
+misses, like the minimum-area ones, came with the patches that extraction
+dropped before the ECO stage wrote r11's database.
 
 Next
 ----

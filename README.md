@@ -56,12 +56,14 @@ Open:
   -6.1 ps at FF in func and in shift (5 scan-in endpoints), so review finding
   R5 is not closed. The ECO stage now repairs without the incremental
   global router, which stopped it, and routes the block again afterwards; a
-  trial on a copy of r11's routed database took setup to -29.1 ps (clock
-  gate enables) before routing, and its routed result is in the run record.
-- Routing in the sign-off check: 30,684 minimum-area misses, because the
-  ECO stage wrote its database after extraction, which drops the router's
-  patches (fixed in `flow/eco.tcl`, not yet rerun), and 12,701
-  corner-spacing misses that the router did not report.
+  trial on a copy of r11's routed database, routed again to zero markers,
+  reads -28.5 ps setup at SS and -4.9 ps hold at FF in `signoff run --only
+  slack` (run record).
+- Routing in the sign-off check: 43,412 markers (minimum area and corner
+  spacing), because the ECO stage wrote its database after extraction,
+  which drops the router's patches. `flow/eco.tcl` no longer does; on the
+  ECO trial's database the routing check passes with 0 markers, but no
+  flow run has used the new stage yet.
 - DRC: 32,396 V1.M2.EN.2 markers on the sampled windows, where M2 reaches
   exactly 5 nm past a V1 cut at stacked via pads, and five smaller rules;
   LVS: six M2 stubs of 3 nm missing from the GDS.
