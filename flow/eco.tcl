@@ -81,11 +81,18 @@ foreach corner $corners {
 report_port_registers
 # Slew and capacitance first, on the routed wires of the first full pass
 # (r4c: 13,714 slew misses at SS), then setup and hold.
+# Setup and hold are repaired with margins, since the whole block is routed
+# again afterwards: in the ECO trial on r11, repair with no setup margin and
+# 10 ps of hold margin ended at -29.1 ps and +10.0 ps, and the routed result
+# read -28.5 ps and -4.9 ps. Paths that repair leaves under the setup margin
+# get SLVT logic cells (swap_critical_to_slvt), ahead of hold repair.
 repair_design
-if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 0 -skip_last_gasp
+if {$setup_slack < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+  swap_critical_to_slvt $::env(ECO_SETUP_MARGIN) 4
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+report_corners repaired
 clear_notch
 detailed_placement
 connect_supplies

@@ -182,6 +182,25 @@ if {$strip_x1 - $strip_x0 < 14.0} {
   cut_rows_under $strip_x0 $strip_y0 $strip_x1 $core_y1
 }
 
+# TIE CELLS
+# Synthesis gives one tie cell of each kind to the whole block. In r11 the
+# one TIELOx1 drove 191 pins (SRAM write-data inputs of every bank and the
+# queue, constant register inputs) across the block, and sign-off read a
+# 6.02 ns slew on its net. Each tie pin gets its own tie cell here, which
+# global placement then puts beside its load.
+foreach {cell port} [concat $::env(TIE_LOW) $::env(TIE_HIGH)] {
+  set lib_cell [lindex [get_lib_cells $cell] 0]
+  if {$lib_cell eq ""} { error "no tie cell $cell" }
+  set library [get_name [get_property $lib_cell library]]
+  repair_tie_fanout $library/$cell/$port
+}
+set ties {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} { dict incr ties $master }
+}
+puts "tie cells after repair_tie_fanout: $ties"
+
 # PINS
 source flow/place_pins.tcl
 

@@ -65,6 +65,10 @@ if {$::env(GRT_REPAIR) && ($setup_slack < -$::env(GRT_REPAIR_SLACK) || $hold_sla
     -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -verbose
 }
 
+# SLVT ON CRITICAL PATHS
+# A Vt swap keeps every footprint and pin, so the global routes stand.
+swap_critical_to_slvt $::env(SLVT_SWAP_MARGIN) 4
+
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rules and the kit has no
 # diode, so nothing is repaired. check_antennas after detailed routing

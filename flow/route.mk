@@ -58,7 +58,14 @@ export GRT_REPAIR          ?= 1
 export CLOCK_NDR           ?= 0
 # Detailed routing ends when no marker is left or after this many rounds.
 export DRT_END_ITERATION   ?= 24
-export ECO_HOLD_MARGIN     ?= 10
+# Repair margins of the ECO stage, in ps, which routes the whole block again
+# after repair (flow/eco.tcl). In the ECO trial on r11, margins of 0 and
+# 10 ps ended at -28.5 ps setup and -4.9 ps hold once routed again.
+export ECO_SETUP_MARGIN    ?= 20
+export ECO_HOLD_MARGIN     ?= 20
+# Logic cells on paths under this setup slack (ps) at global route get their
+# SLVT twin (flow/route_setup.tcl).
+export SLVT_SWAP_MARGIN    ?= 20
 # With ECO_REPAIR = 0 the ECO stage only reports the routed timing and passes
 # the routed database on unchanged, as in the first full pass (r4c).
 export ECO_REPAIR          ?= 1
@@ -102,7 +109,7 @@ $(PNR_DIR)/7_cts.odb: $(BUILD)/stamps/cts
 
 $(eval $(call content_stamp,grt,$(PNR_DIR)/7_cts.odb flow/global_route.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_REPAIR) $(GRT_REPAIR_SLACK) \
-  $(HOLD_MARGIN) $(CLOCK_NDR)))
+  $(HOLD_MARGIN) $(CLOCK_NDR) $(SLVT_SWAP_MARGIN) $(SLVT_LIMIT)))
 $(PNR_DIR)/8_grt.odb: $(BUILD)/stamps/grt
 	$(PNR_RUN) -log $(PNR_DIR)/8_grt.log flow/global_route.tcl
 
@@ -116,7 +123,7 @@ $(PNR_DIR)/9_drt.odb: $(BUILD)/stamps/drt
 # (flow/eco.tcl says why not only the changed nets).
 $(eval $(call content_stamp,eco,$(PNR_DIR)/9_drt.odb flow/eco.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(DRT_END_ITERATION) \
-  $(ECO_HOLD_MARGIN) $(ECO_REPAIR) $(ROUTE_THREADS)))
+  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPAIR) $(ROUTE_THREADS) $(SLVT_LIMIT)))
 $(PNR_DIR)/9_eco.odb: $(BUILD)/stamps/eco
 	$(PNR_RUN) -log $(PNR_DIR)/9_eco.log flow/eco.tcl
 

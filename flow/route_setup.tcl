@@ -92,6 +92,72 @@ proc report_vt_mix {} {
   }
 }
 
+# SLVT ON CRITICAL PATHS
+# repair_timing stops at an endpoint where no single move helps: in the ECO
+# trial on r11 it ended at -29.1 ps on a clock-gate enable, with 5 of 81
+# endpoints left, and the paths of fourteen levels of RVT and LVT logic. This
+# pass gives every logic cell on a path with less than the margin (ps) its
+# SLVT twin, which has the same footprint and pins, so nothing moves. Clock
+# cells, registers, clock gates and tie cells keep their Vt. It stops when
+# no path is under the margin, nothing is left to swap, or the SLVT share
+# would pass SLVT_LIMIT less two points.
+proc swap_critical_to_slvt {margin rounds} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set total 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> vt]} {
+      incr total
+      if {$vt eq "SL"} { incr slvt }
+    }
+  }
+  set ceiling [expr {int(($::env(SLVT_LIMIT) - 2) / 100.0 * $total)}]
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max [expr {$margin / 1000.0}] \
+      -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {![llength $ends]} break
+    set candidates {}
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} continue
+        if {[$master isSequential] || [string match {ICG*} $name] || [string match {TIE*} $name]} continue
+        set output_net NULL
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
+        }
+        if {$output_net eq "NULL" || [$output_net getSigType] eq "CLOCK"} continue
+        dict set candidates [$inst getName] [list $inst ${base}_ASAP7_75t_SL]
+      }
+    }
+    set changed 0
+    dict for {name entry} $candidates {
+      if {$slvt >= $ceiling} break
+      lassign $entry inst target
+      set twin [$db findMaster $target]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr changed
+      incr slvt
+    }
+    incr swapped $changed
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "SLVT SWAP round %d: %d paths under %s ps, %d cells swapped, worst setup %.1f ps, SLVT %d of %d" \
+      $round [llength $ends] $margin $changed $worst $slvt $total]
+    if {$changed == 0 || $slvt >= $ceiling} break
+  }
+  return $swapped
+}
+
 proc elapsed {start} {
   puts [format "RUNTIME %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 }

@@ -150,7 +150,16 @@ for index, members in enumerate(chains):
         raise SystemExit(f"no port scan_in[{index}]")
     if scan_in.getNet() is None:
         scan_in.connect(odb.dbNet.create(block, f"scan_in_{index}"))
-    previous = scan_in.getNet()
+    # Each scan input gets its own port buffer beside the first flop: stitched
+    # after the flow's buffer_ports, the ports of r11 met the first flop's SI
+    # directly, and sign-off's port-buffer rule failed on scan_in[6] and [9].
+    first = flops[members[0]]
+    in_buffer = odb.dbInst.create(block, port_buffer, f"scan_in_buffer_{index}")
+    in_buffer.setLocation(*first.getLocation())
+    in_buffer.setPlacementStatus("PLACED")
+    in_buffer.findITerm("A").connect(scan_in.getNet())
+    previous = odb.dbNet.create(block, f"scan_in_buffered_{index}")
+    in_buffer.findITerm("Y").connect(previous)
     for position, name in enumerate(members):
         flop = flops[name]
         flop.findITerm("SI").connect(previous)
