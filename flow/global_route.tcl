@@ -66,7 +66,10 @@ if {$::env(GRT_REPAIR) && ($setup_slack < -$::env(GRT_REPAIR_SLACK) || $hold_sla
 }
 
 # SLVT ON CRITICAL PATHS
-# A Vt swap keeps every footprint and pin, so the global routes stand.
+# A Vt swap keeps every footprint and pin, so the global routes stand. The
+# pass reads the wires of the last global route (in r12 it ran before this
+# estimate, saw only the repaired timing and swapped nothing).
+estimate_parasitics -global_routing
 swap_critical_to_slvt $::env(SLVT_SWAP_MARGIN) 4
 
 # ANTENNAS

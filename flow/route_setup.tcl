@@ -116,7 +116,7 @@ proc swap_critical_to_slvt {margin rounds} {
   set ceiling [expr {int(($::env(SLVT_LIMIT) - 2) / 100.0 * $total)}]
   set swapped 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay max -slack_max [expr {$margin / 1000.0}] \
+    set ends [find_timing_paths -path_delay max -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
       -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     if {![llength $ends]} break
     set candidates {}
