@@ -214,25 +214,115 @@ proc report_port_registers {} {
   return $outside
 }
 
-# Late registers are moved one level up the tree, from their leaf buffer to
-# the net that drives it, where that brings them nearer the mean. Then early
-# registers get a buffer on their clock pin, up to three rounds, until they
-# are within the target, which leaves room below the limit for routing.
-proc balance_port_registers {} {
+proc clock_pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc is_clock_buffer {iterm} {
+  return [expr {$iterm ne "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# A buffer that lifting leaves with no load is removed with its net: the
+# detailed router stopped on such an output (DRT-0222, pin not visited by
+# any guide) in the ECO stage of run r12.
+proc remove_unloaded_buffers {drivers} {
+  set removed 0
+  foreach driver [lsort -unique $drivers] {
+    set inst [[ord::get_db_block] findInst $driver]
+    if {$inst eq "NULL"} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    [$inst findITerm A] disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+# Clock gates whose port registers arrive late on average are moved one
+# level up the tree, past the buffer that drives their clock pin, while
+# that brings the registers' mean nearer the clock's mean, that is while
+# the mean offset is more than half the buffer's delay. In run r12 the tree
+# builder put two delay buffers ahead of the gate of u_assembly.g_entry[1],
+# and its 92 registers arrived 48 to 57 ps after the clock's mean.
+proc lift_port_gates {} {
+  set block [ord::get_db_block]
   set lifted 0
+  set drivers {}
+  for {set round 0} {$round < 3} {incr round} {
+    set gates {}
+    dict for {pin entry} [port_register_offsets] {
+      set iterm [sta::sta_to_db_pin $pin]
+      for {set level 0} {$level < 8} {incr level} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+          dict lappend gates [[$driver getInst] getName] [lindex $entry 1]
+          break
+        }
+        if {![string match BUF* $master]} break
+        set iterm [[$driver getInst] findITerm A]
+      }
+    }
+    set moved 0
+    dict for {name offsets} $gates {
+      set mean [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}]
+      set clock_pin [[$block findInst $name] findITerm CLK]
+      set driver [[$clock_pin getNet] getFirstOutput]
+      if {![is_clock_buffer $driver]} continue
+      set input [[$driver getInst] findITerm A]
+      set delay [expr {[clock_pin_arrival $driver] - [clock_pin_arrival $input]}]
+      if {$mean <= $delay / 2.0} continue
+      $clock_pin disconnect
+      $clock_pin connect [$input getNet]
+      lappend drivers [[$driver getInst] getName]
+      puts [format "PORT GATE %s past %s: %d port registers %+.1f ps on average, buffer %.1f ps" \
+              $name [[$driver getInst] getName] [llength $offsets] $mean $delay]
+      incr moved
+    }
+    if {!$moved} break
+    incr lifted $moved
+    estimate_parasitics -placement
+  }
+  puts "PORT GATES LIFTED $lifted, buffers removed [remove_unloaded_buffers $drivers]"
+}
+
+# Clock gates of late port registers are lifted first (lift_port_gates).
+# Late registers are then moved one level up the tree, from their leaf
+# buffer to the net that drives it, where a buffer drives that net too: a
+# register lifted onto a clock gate's output (ICGx1) in the ECO stage of
+# run r12 arrived 178 ps late. Then early registers get a buffer on their
+# clock pin, up to three rounds, until they are within the target, which
+# leaves room below the limit for routing.
+proc balance_port_registers {} {
+  lift_port_gates
+  set lifted 0
+  set drivers {}
   dict for {pin entry} [port_register_offsets] {
     if {[lindex $entry 1] <= $::env(PORT_SKEW_TARGET)} continue
     set iterm [sta::sta_to_db_pin $pin]
     set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {![is_clock_buffer $driver]} continue
     set parent [[[$driver getInst] findITerm A] getNet]
-    if {$parent eq "NULL"} continue
+    if {$parent eq "NULL" || ![is_clock_buffer [$parent getFirstOutput]]} continue
     $iterm disconnect
     $iterm connect $parent
+    lappend drivers [[$driver getInst] getName]
     incr lifted
   }
+  set removed [remove_unloaded_buffers $drivers]
   estimate_parasitics -placement
-  puts "PORT REGISTERS LIFTED $lifted"
+  puts "PORT REGISTERS LIFTED $lifted, buffers removed $removed"
 
   set added 0
   for {set round 0} {$round < 3} {incr round} {
