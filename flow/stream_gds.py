@@ -112,7 +112,17 @@ def explicit_extension_boxes(def_file, widths):
                         else:
                             raise SystemExit(f"diagonal segment on {layer} at {x0} {y0}")
 
+                patch = False
                 for token in tokens[1:]:
+                    if patch:
+                        # The rectangle of a patch, relative to the point
+                        # before it: a shape of its own, which KLayout's
+                        # reader draws and which ends no segment.
+                        patch = False
+                        continue
+                    if token == "RECT":
+                        patch = True
+                        continue
                     match = POINT.fullmatch(token)
                     if match:
                         px, py, ext = match.groups()
