@@ -86,7 +86,10 @@ report_port_registers
 # 10 ps of hold margin ended at -29.1 ps and +10.0 ps, and the routed result
 # read -28.5 ps and -4.9 ps. Paths that repair leaves under the setup margin
 # get SLVT logic cells (swap_critical_to_slvt), ahead of hold repair.
-repair_design
+# Slew and capacitance are repaired with margins (percent of the limits) for
+# the same reason: in r12, repair without them left 106 pins over the slew
+# limit at SS once the block was routed again (228 before repair).
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 if {$setup_slack < $::env(ECO_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
   swap_critical_to_slvt $::env(ECO_SETUP_MARGIN) 4

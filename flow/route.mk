@@ -63,6 +63,14 @@ export DRT_END_ITERATION   ?= 24
 # 10 ps ended at -28.5 ps setup and -4.9 ps hold once routed again.
 export ECO_SETUP_MARGIN    ?= 20
 export ECO_HOLD_MARGIN     ?= 20
+# Slew and capacitance margins of the ECO stage's repair_design, in percent
+# of the limits (r12: 106 pins over the slew limit after the second route).
+export ECO_SLEW_MARGIN     ?= 20
+export ECO_CAP_MARGIN      ?= 20
+# Logic cells on paths under this setup slack (ps) after the ECO stage's
+# route, and the drivers of nets over the slew limit, get their SLVT twin
+# (flow/eco_swap.tcl).
+export SWAP_SETUP_MARGIN   ?= 10
 # Logic cells on paths under this setup slack (ps) at global route get their
 # SLVT twin (flow/route_setup.tcl).
 export SLVT_SWAP_MARGIN    ?= 20
@@ -86,12 +94,13 @@ ROUTE_COMMON = $(ROUTE_CORNERS) $(ROUTE_SLOW_LIBS) $(ROUTE_FAST_LIBS) $(ROUTE_DO
   $(PORT_PATTERNS) $(PORT_SKEW_LIMIT) $(PORT_SKEW_TARGET) $(PORT_SKEW_BUFFER)
 
 # STAGES
-.PHONY: cts grt drt eco final gds views
+.PHONY: cts grt drt eco swap final gds views
 
 cts: $(PNR_DIR)/7_cts.odb
 grt: $(PNR_DIR)/8_grt.odb
 drt: $(PNR_DIR)/9_drt.odb
 eco: $(PNR_DIR)/9_eco.odb
+swap: $(PNR_DIR)/9_swap.odb
 final: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 
@@ -123,11 +132,20 @@ $(PNR_DIR)/9_drt.odb: $(BUILD)/stamps/drt
 # (flow/eco.tcl says why not only the changed nets).
 $(eval $(call content_stamp,eco,$(PNR_DIR)/9_drt.odb flow/eco.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(DRT_END_ITERATION) \
-  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPAIR) $(ROUTE_THREADS) $(SLVT_LIMIT)))
+  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_REPAIR) $(ROUTE_THREADS) $(SLVT_LIMIT)))
 $(PNR_DIR)/9_eco.odb: $(BUILD)/stamps/eco
 	$(PNR_RUN) -log $(PNR_DIR)/9_eco.log flow/eco.tcl
 
-$(eval $(call content_stamp,final,$(PNR_DIR)/9_eco.odb flow/finish.tcl $(ROUTE_SETUP),\
+# SLVT twins for the paths and slews that the second route left short, with
+# no wire changed: one session finds the swaps on extracted parasitics, a
+# second makes them on the routed database (flow/eco_swap.tcl says why).
+$(eval $(call content_stamp,swap,$(PNR_DIR)/9_eco.odb flow/eco_swap.tcl $(ROUTE_SETUP),\
+  $(ROUTE_COMMON) $(SWAP_SETUP_MARGIN) $(SLVT_LIMIT)))
+$(PNR_DIR)/9_swap.odb: $(BUILD)/stamps/swap
+	SWAP_PASS=find $(PNR_RUN) -log $(PNR_DIR)/9_swap_find.log flow/eco_swap.tcl
+	SWAP_PASS=apply $(PNR_RUN) -log $(PNR_DIR)/9_swap.log flow/eco_swap.tcl
+
+$(eval $(call content_stamp,final,$(PNR_DIR)/9_swap.odb flow/finish.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(FILL_CELLS)))
 $(PNR_DIR)/6_final.odb: $(BUILD)/stamps/final
 	$(PNR_RUN) -log $(PNR_DIR)/10_final.log flow/finish.tcl
