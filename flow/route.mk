@@ -26,7 +26,9 @@ export MIN_CLOCK_LAYER     ?= M4
 export PORT_SKEW_LIMIT     ?= 30
 export PORT_SKEW_TARGET    ?= 20
 export PORT_SKEW_BUFFER    ?= BUFx2_ASAP7_75t_L
-export PORT_PATTERNS       ?= prob_* ovf_* corr_* s_axi_*
+# The scan ports count too: sign-off's port skew in r12 (50.05 ps, limit 50)
+# was on the first flop of a scan chain, which the list then left out.
+export PORT_PATTERNS       ?= prob_* ovf_* corr_* s_axi_* scan_in* scan_out*
 export SETUP_MARGIN_CTS    ?= 10
 export HOLD_MARGIN         ?= 10
 export SLVT_LIMIT          ?= 28

@@ -248,12 +248,38 @@ proc remove_unloaded_buffers {drivers} {
   return $removed
 }
 
+# Registers and macros under a clock gate, through clock buffers.
+proc gate_sinks {inst} {
+  set count 0
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_clock_buffer_inst [$iterm getInst]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend pending $next }
+      } else {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc is_clock_buffer_inst {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
 # Clock gates whose port registers arrive late on average are moved one
 # level up the tree, past the buffer that drives their clock pin, while
 # that brings the registers' mean nearer the clock's mean, that is while
 # the mean offset is more than half the buffer's delay. In run r12 the tree
 # builder put two delay buffers ahead of the gate of u_assembly.g_entry[1],
-# and its 92 registers arrived 48 to 57 ps after the clock's mean.
+# and its 92 registers arrived 48 to 57 ps after the clock's mean. A gate
+# moves only where port registers are at least half of what it clocks, so
+# that one scan chain's first flop does not move a whole gated branch.
 proc lift_port_gates {} {
   set block [ord::get_db_block]
   set lifted 0
@@ -277,6 +303,7 @@ proc lift_port_gates {} {
     set moved 0
     dict for {name offsets} $gates {
       set mean [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}]
+      if {2 * [llength $offsets] < [gate_sinks [$block findInst $name]]} continue
       set clock_pin [[$block findInst $name] findITerm CLK]
       set driver [[$clock_pin getNet] getFirstOutput]
       if {![is_clock_buffer $driver]} continue

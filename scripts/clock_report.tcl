@@ -188,6 +188,7 @@ set port_groups {
   ovf    {ovf_valid ovf_data[*] ovf_ready}
   corr   {corr_valid corr_data[*] corr_ready}
   s_axi  {s_axi_*}
+  scan   {scan_in[*] scan_out[*]}
 }
 puts [format "  %-8s %-8s %9s %12s  %s" ports clock registers "offset ps" "furthest register"]
 foreach {group patterns} $port_groups {
