@@ -52,6 +52,15 @@ r11     clock tree   -42.7    -42.7    +5.8      n/a      n/a    20,864     ``11
 r11     global route -21.3    -86.7    -3.6      0        n/a    20,902     ``11-routed-pass-r11.rst``
 r11     detail route n/a      n/a      n/a       n/a      0      n/a        ``11-routed-pass-r11.rst``
 r11     final        -38.3    -195.3   -6.1      n/a      43,412 20,902     ``11-routed-pass-r11.rst``
+r12     detail place +0.5     0        n/a       n/a      n/a    19,929     ``12-eco-route-r12-r13.rst``
+r12a    clock tree   -11.8    -11.8    +3.7      n/a      n/a    20,865     ``12-eco-route-r12-r13.rst``
+r12a    global route -1.2     -1.2     +4.1      0        n/a    20,915     ``12-eco-route-r12-r13.rst``
+r12a    detail route n/a      n/a      n/a       n/a      0      n/a        ``12-eco-route-r12-r13.rst``
+r12     clock tree   -11.8    -11.8    +3.7      n/a      n/a    20,865     ``12-eco-route-r12-r13.rst``
+r12     global route -0.7     -0.7     +7.6      0        n/a    20,908     ``12-eco-route-r12-r13.rst``
+r12     detail route n/a      n/a      n/a       n/a      0      n/a        ``12-eco-route-r12-r13.rst``
+r12     final        -31.4    -31.4    +10.7     n/a      0      21,364     ``12-eco-route-r12-r13.rst``
+r13     final        +7.0     0        +8.1      n/a      0      21,410     ``12-eco-route-r12-r13.rst``
 ======= ============ ======== ======== ========= ======== ====== ========== =======================================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -100,3 +109,11 @@ build folder. Its ECO stage stopped, and the final row is the routed
 database without the ECO repair, as timed by the sign-off run (extracted
 parasitics). Its DRC figure is the sign-off routing check's marker count
 (the router itself ended at 0); r4c's is the router's.
+
+r12 is ``make signoff`` from a fresh clone of commit edea27a. Its first
+piece (rows r12a) stopped in the ECO stage; the clone then moved to commit
+4c6c9a0 and built again from the clock-tree stage (rows r12), and to commit
+6f44c15 for the GDS stream. r13 continues r12's clone from the ECO stage
+with commit 0222bd3 (slew margins and the post-route Vt swap). The final
+rows are the sign-off run's timing on extracted parasitics, and their DRC
+figure is the sign-off routing check's marker count.
