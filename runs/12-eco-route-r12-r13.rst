@@ -323,4 +323,4 @@ CI
 --
 
 ``.ci/run`` with an empty HOME on a fresh clone of commit 2f5c4f9 passed
-(exit 0) in about 11 minutes, beside r13's sign-off run.
+(exit 0) in 13 minutes, beside r13's sign-off run.
