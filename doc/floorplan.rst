@@ -357,6 +357,36 @@ the inner corner of the L, in the south leg between the corner and the east
 banks, where the crossbar and the enumerator meet (9,713 gcells on an
 earlier netlist, 11,024 on that of run r4c).
 
+Routed results
+--------------
+
+The figures below are from run r13 (``runs/12-eco-route-r12-r13.rst``),
+measured by the sign-off run and the project's checks on the final
+database with extracted parasitics.
+
+Vt mix. Synthesis maps the logic to LVT and RVT only (``CELL_VTS``), with
+the flops and the clock buffers in LVT, so SLVT enters only where timing
+asks for it: timing repair, the SLVT pass on paths under 20 ps after global
+route, and the post-route swap of paths under 10 ps and of drivers of nets
+over the slew limit. The limit of 28% of instances is a leakage ceiling;
+the SLVT pass after global route stops two points below it.
+
+============================================ ==========================
+Figure                                       r13
+============================================ ==========================
+SLVT share of instances                      2.00% (2,052 of 102,812)
+LVT share                                    32.85%
+RVT share                                    65.15%
+Leakage at SS on the workload run            2.18 mW
+Static IR drop, VDD                          1.43% (8.98 mV, at bank 3)
+Static IR drop, VSS                          0.94% (5.91 mV)
+============================================ ==========================
+
+The measured drop on the routed block, with the workload's activity and the
+macro power of the limits, stays near the 1.3% that the denser grid gave on
+the placed database above, within the half of the budget that the block
+takes.
+
 Floorplan check
 ---------------
 
