@@ -75,7 +75,8 @@ database (flow of commit 4c6c9a0 up to detailed routing), and its sign-off
 run and the project's checks read its final database. Run r11 used the
 flow of commit d8e6a8b, r4 and r4c that of commit 8cb59f8. The bench,
 coverage and mutant figures were repeated by the sign-off run of r13 and by
-CI (`.ci/run` with an empty HOME on a fresh clone) on commit 2f5c4f9.
+CI (`.ci/run` with an empty HOME on a fresh clone), which passed on commits
+2f5c4f9 and ee9742b; later commits change only documents and records.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
