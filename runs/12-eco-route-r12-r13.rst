@@ -1,5 +1,5 @@
-Runs r12 and r13: the ECO stage routed, routing, DRC and LVS clean
-====================================================================
+Runs r12 to r14: the ECO stage routed, routing, DRC and LVS clean
+==================================================================
 
 Run ``r12`` is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
 commit edea27a, with an empty build folder, on 15 cores (8 threads for the
@@ -324,3 +324,107 @@ CI
 
 ``.ci/run`` with an empty HOME on a fresh clone of commit 2f5c4f9 passed
 (exit 0) in 13 minutes, beside r13's sign-off run.
+
+CI passed again on a fresh clone of commit ee9742b (exit 0), beside r14.
+
+r14: a fresh clone with the scan ports balanced
+-----------------------------------------------
+
+Run ``r14`` is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit d673f31 with an empty build folder, started at 15:35 beside r13's
+sign-off run and CI, so its stages ran slower than r12's. Before its
+sign-off run the clone moved on to commit c87283c, which changes only
+documents, records and ``signoff/pending``. Synthesis and placement gave
+r12's figures (+0.5 ps at detail place).
+
+After the tree and its repair::
+
+   PORT GATE u_assembly.g_entry\[1\].g_tail.u_gate.u_icg past delaybuf_27_clk: 92 port registers +20.0 ps on average, buffer 27.3 ps
+   PORT GATES LIFTED 1, buffers removed 0
+   PORT REGISTERS LIFTED 22, buffers removed 0
+   PORT SKEW BUFFERS 423
+   CORNER slow setup WNS    -11.8 TNS      -11.8  hold WNS     20.3 TNS        0.0
+   CORNER fast setup WNS    190.7 TNS        0.0  hold WNS      3.7 TNS        0.0
+   PORT REGISTERS 822, 0 outside 30 ps, worst -20.8 ps
+
+Global route: -61.8 ps before repair; the SLVT pass swapped 1,532 cells on
+285 paths; -1.1 ps at SS and -1.8 ps hold at FF after repair, no overflow,
+822 port registers within 30 ps (worst -21.6 ps). Detailed routing: 30,459,
+5,312, 4,155, 94, 5, 3, 3 and 0 markers, 18 min 33 s, 18.2 GB peak.
+
+ECO stage: on the routed database -9.0 ps setup at SS, -3.8 ps hold at FF,
+258 slew and capacitance misses; repair with the margins put 513 buffers on
+321 nets for slew, 4 for setup and 237 for hold (+7.4 ps and +20.0 ps
+before routing); 16,071 nets changed and 97,950 were routed again: 29,660,
+5,269, 4,016, 114, 2 and 0 markers, 22 min 16 s, 21.8 GB peak.
+
+Swap stage::
+
+   CORNER slow setup WNS    -52.7 TNS     -110.9  hold WNS     20.3 TNS        0.0
+   CORNER fast setup WNS    204.5 TNS        0.0  hold WNS      6.5 TNS        0.0
+   SLVT SWAP round 1: 11 paths under 10 ps, 102 cells swapped, worst setup 12.1 ps, SLVT 2159 of 107816
+   SLEW SWAP 9 pins over the limit, 3 drivers swapped, 3 pins over after
+   HOLD REVERTED 0
+   CORNER slow setup WNS     12.1 TNS        0.0  hold WNS     20.3 TNS        0.0
+   SWAPS 105
+
+The second route took the worst path from +7.4 ps to -52.7 ps here, and
+the swap stage brought it back to +12.1 ps with 102 cells and no wire
+changed.
+r14's sign-off run, 44 minutes::
+
+   SIGNOFF OPEN campion_mwpm (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+========== ======= ===============================================================
+Check      Verdict r14 figure
+========== ======= ===============================================================
+slack      pass    setup +12.3 ps at SS (``corr_ready`` to the enable of
+                   ``u_assembly.g_entry[1].g_tail.u_gate.u_icg``), +148.3 ps at
+                   TT, +204.7 ps at FF; hold +20.3, +16.2 and +6.5 ps at SS, TT
+                   and FF, in func and in shift
+clocks     pass    port skew 24.2 ps at SS (limit 50; r13: 48.9 ps on the first
+                   flop of scan chain 12), 0 of 732 port registers over; clock
+                   slew 41.4 ps at TT (limit 60)
+electrical open    3 pins over the slew limit at SS: ``_135303_/A`` 0.404 ns,
+                   the scan input of ``u_gather.address_row[49]`` 0.378 ns and
+                   the output of register ``u_gather.pair_leader[32]`` 0.378 ns
+                   (limit 0.32 ns); none at TT or FF, no capacitance miss
+routing    pass    0 opens of 103,079 signal nets, 0 shorts, 0 rule violations
+drc        pass    no judged marker on the sampled windows
+lvs        pass    no short, no open, no missing shape
+ir         pass    1.43% (8.98 mV) on VDD, 0.94% (5.92 mV) on VSS
+power      pass    81.37 mW at SS on the workload run, 73.39 mW in the macros,
+                   2.19 mW leakage
+goals      pass    9.03 cycles a problem, 44 cycles latency
+========== ======= ===============================================================
+
+The electrical row carries r14's figure. The post-route swap leaves
+registers at their Vt, so a register output over the limit stays; whether
+the three pins share one net was not looked at.
+The project's checks on r14 (``make checks``) all pass::
+
+   XCHECK PASS
+   slvt_share: PASS SLVT share 2.10% (limit 28%)
+   SCAN PASS 16 chains, 1392 shift cycles
+   clock_report: PASS (port registers within 30 ps, trees within 30 ps)
+   check_floorplan: PASS
+   RESET_FANOUT PASS
+
+On the final database at SS with its SPEF::
+
+   clk       10390    2909     430.0     495.1     568.2    138.2        25
+   axi_clk      93      37     476.0     491.5     496.7     20.6        15
+   axi_clk mean insertion minus clk mean insertion: -3.6 ps (limit 30)
+   scan     axi_clk,clk        32        +22.4  u_gather.read_row_q\[56\]$_DFF_P_
+
+``make congestion-map layout-picture-final`` in r14's clone, after its
+checks, gave ``doc/congestion.png`` and ``doc/layout.png``::
+
+   tiles outside macros and notch 103622, at or above 100% 486, worst 100.0% at (  14.0,  151.3) um
+   channel banks 0 and 1 x   18.9 to   35.0, y  187.9 to  229.9 um, tiles 2044, mean  44.6%, worst  80.0% at (  24.2,  194.7) um
+   channel banks 2 and 3 x   81.5 to   97.7, y  187.9 to  229.9 um, tiles 2044, mean  55.4%, worst  86.1% at (  94.9,  188.9) um
+   channel banks 4 and 5 x  198.2 to  214.4, y   71.3 to  113.3 um, tiles 2072, mean  52.3%, worst  91.4% at ( 204.9,   72.1) um
+   channel banks 6 and 7 x  198.2 to  214.4, y    3.2 to   45.2 um, tiles 2044, mean  68.6%, worst  97.3% at ( 200.3,   44.7) um
+
+No channel gcell reaches 100%, so review finding R10 stays closed; the
+opening of the channel between banks 6 and 7 is the nearest (97.3%).

@@ -61,6 +61,10 @@ r12     global route -0.7     -0.7     +7.6      0        n/a    20,908     ``12
 r12     detail route n/a      n/a      n/a       n/a      0      n/a        ``12-eco-route-r12-r13.rst``
 r12     final        -31.4    -31.4    +10.7     n/a      0      21,364     ``12-eco-route-r12-r13.rst``
 r13     final        +7.0     0        +8.1      n/a      0      21,410     ``12-eco-route-r12-r13.rst``
+r14     clock tree   -11.8    -11.8    +3.7      n/a      n/a    20,865     ``12-eco-route-r12-r13.rst``
+r14     global route -1.1     -1.1     -1.8      0        n/a    20,909     ``12-eco-route-r12-r13.rst``
+r14     detail route n/a      n/a      n/a       n/a      0      n/a        ``12-eco-route-r12-r13.rst``
+r14     final        +12.3    0        +6.5      n/a      0      21,414     ``12-eco-route-r12-r13.rst``
 ======= ============ ======== ======== ========= ======== ====== ========== =======================================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -117,3 +121,7 @@ piece (rows r12a) stopped in the ECO stage; the clone then moved to commit
 with commit 0222bd3 (slew margins and the post-route Vt swap). The final
 rows are the sign-off run's timing on extracted parasitics, and their DRC
 figure is the sign-off routing check's marker count.
+r14 is ``make signoff`` from a fresh clone of commit d673f31 (scan ports in
+the port-register balance), run once through without a stop; its clone
+moved to commit c87283c (documents, records and pending list only) before
+its sign-off run.

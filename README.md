@@ -11,32 +11,28 @@ closed flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on an L-shaped outline.
 
 ![Routed block](doc/layout.png)
 
-The routed and filled block of run r13: weight banks in mirrored pairs on
+The routed and filled block of run r14: weight banks in mirrored pairs on
 the north and east outer edges, the queue in the west leg, the M8 and M9
 straps, and the notch (shaded) left to the greedy decoder. Both pictures are
-generated from the final database of r13, `doc/layout.png` by `make
+generated from the final database of r14, `doc/layout.png` by `make
 layout-picture-final` and `doc/congestion.png` (routed track usage per
 gcell) by `make congestion-map`.
 
 **Status.** The design is not signed off. The RTL is frozen at commit
-b531e59. Run r12 is `make signoff` from a fresh clone of commit edea27a
-with an empty build folder, moved on in the same clone to commits 4c6c9a0
-(port-register balance, after its ECO stage stopped) and 6f44c15 (GDS
-stream). Run r13 continues r12's clone from the ECO stage with commit
-0222bd3 (slew margins in the ECO repair and a post-route Vt swap), and its
-sign-off run read the pending list of commit 2f5c4f9. The verdict of r13
-is `SIGNOFF FAIL`: 24 checks pass; slack and clocks fail only on pending
-rows that nothing failed under any more, and those rows are gone; one
-check stays open, electrical, in `signoff/pending` with its figure
-(`runs/12-eco-route-r12-r13.rst`).
+b531e59. Run r14 is `make signoff` from a fresh clone of commit d673f31
+with an empty build folder, run through once without a stop; before its
+sign-off run the clone moved to commit c87283c, which changes only
+documents, records and the pending list. It synthesized, placed, built the
+clock trees, routed the block to zero markers, repaired it in the ECO stage
+and routed it again to zero markers, gave SLVT twins to the paths and slews
+that the second route left short, streamed the GDS, wrote the hand-off
+views, ran `signoff run` in full in both modes at SS, TT and FF on
+extracted parasitics, and ran the project's checks. The verdict is
+`SIGNOFF OPEN`: 26 checks pass and one stays open, electrical, in
+`signoff/pending` with its figure (`runs/12-eco-route-r12-r13.rst`, which
+also records runs r12 and r13).
 
-Commit d673f31 adds the scan ports to the port-register balance and to the
-project's clock check (r13's port skew, 48.9 ps against 50, is on the first
-flop of a scan chain). It is tried on r12's clock-tree database only, and
-run r14, a fresh clone of it, had not finished when these figures were
-written.
-
-Closed in r12 and r13:
+Closed in r12 to r14:
 
 - Routing in the sign-off check: 0 opens, shorts and rule violations (r11:
   43,412 markers, from the patches that extraction dropped). The ECO stage
@@ -45,55 +41,56 @@ Closed in r12 and r13:
   enclosure at stacked via pads without patches).
 - LVS: no short, no open, no database shape missing from the GDS (r11: six
   M2 stubs).
-- Slack: setup +7.0 ps at SS, hold +8.1 ps at FF, in func and in shift
+- Slack: setup +12.3 ps at SS, hold +6.5 ps at FF, in func and in shift
   (r11: -38.3 ps and -6.1 ps). Hold at FF in `shift` passes with the flow's
   SDC leaving `scan_en` free, and the scan shift passes, so review finding
   R5 is closed.
-- Clocks: port skew 48.9 ps at SS (limit 50), clock slew 42.1 ps at TT
-  (limit 60); the project's clock check passes on the final database with
-  its SPEF.
+- Clocks: port skew 24.2 ps at SS (limit 50) with the scan ports balanced
+  too (r13: 48.9 ps on the first flop of a scan chain), clock slew 41.4 ps
+  at TT (limit 60); the project's clock check, which now counts the scan
+  ports, passes on the final database with its SPEF.
 - Static IR drop: 1.43% on VDD and 0.94% on VSS (limit 3%).
 - Goals, power, register names and the scan shift through all 16 chains of
   the final netlist.
-- Review finding R10: on r13's routed block no gcell in the four bank
-  channels reaches 100% of its tracks (worst 94.4% at the opening of the
-  channel between banks 6 and 7, 91.2% between banks 4 and 5); the largest
-  region of high usage is the crossbar west of banks 4 to 7, and 466 gcells
+- Review finding R10: on r14's routed block no gcell in the four bank
+  channels reaches 100% of its tracks (worst 97.3% at the opening of the
+  channel between banks 6 and 7, 91.4% between banks 4 and 5); the largest
+  region of high usage is the crossbar west of banks 4 to 7, and 486 gcells
   outside the macros are at 100% (`doc/congestion.png`).
 
 Open:
 
-- Electrical: 16 pins over the slew limit at SS (worst 0.353 ns, limit
-  0.32 ns), none at TT or FF. Four are inputs of port buffers, three are
-  register outputs, which the post-route swap leaves at their Vt.
+- Electrical: 3 pins over the slew limit at SS (worst 0.404 ns, limit
+  0.32 ns), none at TT or FF. One is a register output, which the
+  post-route swap leaves at its Vt.
 
 ## Targets
 
 Each figure names its run in `runs/index.rst`. All runs build commit b531e59
-(the frozen RTL). Run r13 used the flow of commit 0222bd3 on r12's routed
-database (flow of commit 4c6c9a0 up to detailed routing), and its sign-off
-run and the project's checks read its final database. Run r11 used the
-flow of commit d8e6a8b, r4 and r4c that of commit 8cb59f8. The bench,
-coverage and mutant figures were repeated by the sign-off run of r13 and by
-CI (`.ci/run` with an empty HOME on a fresh clone), which passed on commits
-2f5c4f9 and ee9742b; later commits change only documents and records.
+(the frozen RTL). Run r14 used the flow of commit d673f31, and its sign-off
+run and the project's checks read its final database. Runs r12 and r13
+used the flows of commits 4c6c9a0 and 0222bd3, r11 that of commit d8e6a8b,
+r4 and r4c that of commit 8cb59f8. The bench, coverage and mutant figures
+were repeated by the sign-off run of r14 and by CI (`.ci/run` with an empty
+HOME on a fresh clone), which passed on commits 2f5c4f9 and ee9742b; later
+commits change only documents and records.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS with 5% OCV | +7.0 ps at SS on extracted wires, +150.6 ps at TT, +205.5 ps at FF; -31.8 ps on the first route before the ECO repair, +12.6 ps after it; -0.7 ps at global route after repair; -11.8 ps after the clock trees; +0.5 ps at placement (ideal clocks) | r13 sign-off run, r12 |
-| AXI clock | 500 MHz, divide-by-two of `clk` | timed with the core clock; `axi_clk` mean insertion 14.6 ps from the core tree's at SS on the final database (495.1 ps against 480.5 ps) | r13, clock check |
-| Scan shift | 100 MHz | all 16 chains (10,466 flops) shift through the final netlist; shift setup +3.6 ns at SS; shift hold +8.1 ps at FF | r13 sign-off run, scan shift simulation |
-| Port budgets | 450 ps `prob_*`, 350 ps `ovf_*`, 500 ps `corr_*`, 1.1 ns `s_axi_*` | port registers: 0 of 795 outside 30 ps of the mean on the final database (worst +24.2 ps); sign-off port skew 48.9 ps at SS (limit 50) | r13, sign-off run |
-| Hold | SS and FF | +10.5 ps at SS, +8.1 ps at FF on extracted wires | r13 sign-off run |
-| SLVT share | at most 28% of instances | 2.00% | r13, SLVT check |
+| Core clock | 1.0 GHz at SS with 5% OCV | +12.3 ps at SS on extracted wires, +148.3 ps at TT, +204.7 ps at FF; -52.7 ps after the ECO stage's second route, before the post-route swap; -1.1 ps at global route after repair; -11.8 ps after the clock trees; +0.5 ps at placement (ideal clocks) | r14 sign-off run, r14 |
+| AXI clock | 500 MHz, divide-by-two of `clk` | timed with the core clock; `axi_clk` mean insertion 3.6 ps from the core tree's at SS on the final database (491.5 ps against 495.1 ps), 10.3 ps at FF | r14, clock check |
+| Scan shift | 100 MHz | all 16 chains (10,466 flops) shift through the final netlist; shift setup +3.6 ns at SS; shift hold +6.5 ps at FF | r14 sign-off run, scan shift simulation |
+| Port budgets | 450 ps `prob_*`, 350 ps `ovf_*`, 500 ps `corr_*`, 1.1 ns `s_axi_*` | port registers, scan ports included: 0 of 822 outside 30 ps of the mean on the final database (worst +24.2 ps); sign-off port skew 24.2 ps at SS (limit 50) | r14, sign-off run |
+| Hold | SS and FF | +20.3 ps at SS, +6.5 ps at FF on extracted wires | r14 sign-off run |
+| SLVT share | at most 28% of instances | 2.10% | r14, SLVT check |
 | Starting utilization | 46% | 47.9% for the frozen RTL on the outline derived from the first synthesis; 51.2% placed | r4, r6 |
-| Static IR drop | 3% on VDD and VSS | 1.43% on VDD (8.98 mV at bank 3), 0.94% on VSS, with ideal supplies at the M9 pins | r13 sign-off run |
-| Power | from the workload | 81.36 mW at SS on the workload run, 73.39 mW of it in the macros (glitches left out, macro power as far as Liberty and the limits state it) | r13 sign-off run |
-| Latency | 50 cycles without bank conflicts | 44 cycles in the bench; 50 computed for a problem after three predecoder rounds | r13 sign-off run (`goals`) |
-| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | r13 sign-off run (`goals`) |
-| Cells | 88,000 planned after the first synthesis (ceiling 100,000) | 88,862 synthesized | r13 sign-off run |
-| Coverage | 90% of lines and branches | passes (`coverage`) | r13 sign-off run, CI |
-| Mutants | 26 of 30, 14 of 20 in control | passes (`mutants`) | r13 sign-off run, CI |
+| Static IR drop | 3% on VDD and VSS | 1.43% on VDD (8.98 mV at bank 3), 0.94% on VSS, with ideal supplies at the M9 pins | r14 sign-off run |
+| Power | from the workload | 81.37 mW at SS on the workload run, 73.39 mW of it in the macros (glitches left out, macro power as far as Liberty and the limits state it) | r14 sign-off run |
+| Latency | 50 cycles without bank conflicts | 44 cycles in the bench; 50 computed for a problem after three predecoder rounds | r14 sign-off run (`goals`) |
+| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | r14 sign-off run (`goals`) |
+| Cells | 88,000 planned after the first synthesis (ceiling 100,000) | 88,862 synthesized | r14 sign-off run |
+| Coverage | 90% of lines and branches | passes (`coverage`) | r14 sign-off run, CI |
+| Mutants | 26 of 30, 14 of 20 in control | passes (`mutants`) | r14 sign-off run, CI |
 
 Figures that rest on the SRAM macros' typical-only Liberty are estimates.
 
