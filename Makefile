@@ -110,7 +110,7 @@ early: $(PLACED_ODB)
 
 ci:
 	$(MAKE) test TEST_CHECKS=lock,design,bench,mutants,coverage
-	$(MAKE) check-reset-fanout check-placed check-placed-bad early check-floorplan check-floorplan-bad
+	$(MAKE) check-reset-fanout check-placed check-placed-bad early check-floorplan check-floorplan-bad check-floorplan-outline-bad
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures. The project's checks run even when sign-off fails.

@@ -11,8 +11,8 @@ export DESIGN PNR_DIR PNR_SDC PNR_THREADS PLATFORM_DIR
 
 # Outline and margins, in um. The notch is the north-east quarter of the
 # square die, measured from the die origin.
-export DIE_SIDE        ?= 233.28
-export NOTCH_CORNER    ?= 116.64
+export DIE_SIDE        ?= 237.6
+export NOTCH_CORNER    ?= 118.8
 export CORE_MARGIN     ?= 2.16
 export MACRO_HALO      ?= 1.08
 export BANK_CHANNEL    ?= 16.2
@@ -35,9 +35,13 @@ export SETUP_MARGIN    ?= 0.0
 # placed matrix of run r7 filled 80% of its 10 um tiles with 23 signal pins
 # per um2, against 36% and 10 in the median tile elsewhere, and its detailed
 # route did not converge.
-export CROSSBAR_CENTER_X ?= 138
-export CROSSBAR_CENTER_Y ?= 80
-export CROSSBAR_DENSITY  ?= 0.40
+# On the 237.6 um outline the east banks move 4.32 um east and the notch
+# edge 2.16 um north, and the centre follows by half of each. In r14 the
+# crossbar west of banks 4 to 7 held 486 gcells at 100% of their tracks, so
+# the matrix also takes 5% more area there (0.38 from 0.40).
+export CROSSBAR_CENTER_X ?= 140.16
+export CROSSBAR_CENTER_Y ?= 81.08
+export CROSSBAR_DENSITY  ?= 0.38
 # Partial blockage over the matrix during global placement only, in percent
 # of its sites: the placer takes the other 60% as filled, so that few other
 # cells land between the matrix cells. Repair buffers of the matrix nets still
@@ -71,7 +75,7 @@ PNR_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_PY  = $(OPENROAD) -exit -no_init -no_splash -python
 
 # STAGES
-.PHONY: floorplan pdn scan place congestion ir check-floorplan check-floorplan-bad layout-picture
+.PHONY: floorplan pdn scan place congestion ir check-floorplan check-floorplan-bad check-floorplan-outline-bad layout-picture
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
@@ -81,7 +85,7 @@ place: $(PNR_DIR)/6_dpl.odb
 # Each stage depends on a content stamp of its inputs, so it reruns when
 # their content changes and never for a date alone. The settings above are
 # inputs of every stage.
-PNR_SETTINGS := flow/pnr.mk flow/config.mk flow/pnr_setup.tcl flow/notch.tcl $(PNR_SDC) constraints/func.sdc
+PNR_SETTINGS := flow/pnr.mk flow/config.mk flow/pnr_setup.tcl flow/layer_rc.tcl flow/notch.tcl $(PNR_SDC) constraints/func.sdc
 
 $(eval $(call content_stamp,floorplan,$(PNR_DIR)/1_synth.v $(PNR_SETTINGS) flow/floorplan.tcl flow/place_pins.tcl))
 $(PNR_DIR)/2_floorplan.odb: $(BUILD)/stamps/floorplan
@@ -121,13 +125,22 @@ ir: $(PNR_DIR)/6_dpl.odb flow/ir_check.tcl
 
 # CHECKS
 check-floorplan: $(PNR_DIR)/6_dpl.odb
-	scripts/check_floorplan.py $< flow/pnr.mk
+	scripts/check_floorplan.py $< flow/pnr.mk $(BUILD)/reports/synth_stat.txt
+
+# The starting utilization must reject the outline that the first synthesis
+# gave (233.28 um), on which the frozen netlist starts at 47.8%.
+check-floorplan-outline-bad: $(PNR_DIR)/6_dpl.odb
+	sed -e 's/^export DIE_SIDE .*/export DIE_SIDE ?= 233.28/' -e 's/^export NOTCH_CORNER .*/export NOTCH_CORNER ?= 116.64/' \
+	  flow/pnr.mk > $(PNR_DIR)/old_outline.mk
+	scripts/check_floorplan.py $< $(PNR_DIR)/old_outline.mk $(BUILD)/reports/synth_stat.txt > $(PNR_DIR)/old_outline.log; \
+	  status=$$?; cat $(PNR_DIR)/old_outline.log; test $$status -eq 1
+	grep -q "is not the 4.32 um step nearest" $(PNR_DIR)/old_outline.log
 
 # The check must reject a copy of the placed database with one bank turned
 # by 90 degrees.
 check-floorplan-bad: $(PNR_DIR)/6_dpl.odb
 	$(PNR_PY) scripts/turn_macro.py $< $(PNR_DIR)/turned_macro.odb
-	scripts/check_floorplan.py $(PNR_DIR)/turned_macro.odb flow/pnr.mk > $(PNR_DIR)/turned_macro.log; \
+	scripts/check_floorplan.py $(PNR_DIR)/turned_macro.odb flow/pnr.mk $(BUILD)/reports/synth_stat.txt > $(PNR_DIR)/turned_macro.log; \
 	  status=$$?; cat $(PNR_DIR)/turned_macro.log; test $$status -eq 1
 	grep -q "is turned R90" $(PNR_DIR)/turned_macro.log
 

@@ -22,7 +22,7 @@ proc read_stage {odb} {
 
 # PARASITICS AND CONSTRAINTS
 proc load_timing {} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/layer_rc.tcl
   read_sdc $::env(PNR_SDC)
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}
 }

@@ -60,25 +60,25 @@ export GRT_REPAIR          ?= 1
 export CLOCK_NDR           ?= 0
 # Detailed routing ends when no marker is left or after this many rounds.
 export DRT_END_ITERATION   ?= 24
-# Repair margins of the ECO stage, in ps, which routes the whole block again
-# after repair (flow/eco.tcl). In the ECO trial on r11, margins of 0 and
+# Repair margins of the reroute stage, in ps, which routes the whole block again
+# after repair (flow/reroute.tcl). In the repair trial on r11, margins of 0 and
 # 10 ps ended at -28.5 ps setup and -4.9 ps hold once routed again.
-export ECO_SETUP_MARGIN    ?= 20
-export ECO_HOLD_MARGIN     ?= 20
-# Slew and capacitance margins of the ECO stage's repair_design, in percent
+export REROUTE_SETUP_MARGIN    ?= 20
+export REROUTE_HOLD_MARGIN     ?= 20
+# Slew and capacitance margins of the reroute stage's repair_design, in percent
 # of the limits (r12: 106 pins over the slew limit after the second route).
-export ECO_SLEW_MARGIN     ?= 20
-export ECO_CAP_MARGIN      ?= 20
-# Logic cells on paths under this setup slack (ps) after the ECO stage's
+export REROUTE_SLEW_MARGIN     ?= 20
+export REROUTE_CAP_MARGIN      ?= 20
+# Logic cells on paths under this setup slack (ps) after the reroute stage's
 # route, and the drivers of nets over the slew limit, get their SLVT twin
-# (flow/eco_swap.tcl).
+# (flow/vt_swap.tcl).
 export SWAP_SETUP_MARGIN   ?= 10
 # Logic cells on paths under this setup slack (ps) at global route get their
 # SLVT twin (flow/route_setup.tcl).
 export SLVT_SWAP_MARGIN    ?= 20
-# With ECO_REPAIR = 0 the ECO stage only reports the routed timing and passes
+# With REROUTE_REPAIR = 0 the reroute stage only reports the routed timing and passes
 # the routed database on unchanged, as in the first full pass (r4c).
-export ECO_REPAIR          ?= 1
+export REROUTE_REPAIR          ?= 1
 # Plain fillers only, because decap cells added after routing can break
 # spacing to the wires. Every Vt needs its own, since a gap takes the implant
 # of its neighbours.
@@ -90,18 +90,18 @@ VIEWS_DIR ?= $(PNR_DIR)/views
 
 # Each stage's stamp holds the settings that it reads, so a setting of a
 # later stage can change without rerunning the earlier ones.
-ROUTE_SETUP = flow/route_setup.tcl flow/notch.tcl $(PNR_SDC) constraints/func.sdc
+ROUTE_SETUP = flow/route_setup.tcl flow/layer_rc.tcl flow/notch.tcl $(PNR_SDC) constraints/func.sdc
 ROUTE_COMMON = $(ROUTE_CORNERS) $(ROUTE_SLOW_LIBS) $(ROUTE_FAST_LIBS) $(ROUTE_DONT_USE) \
   $(MIN_SIGNAL_LAYER) $(MAX_SIGNAL_LAYER) $(MIN_CLOCK_LAYER) $(PNR_LEFS) $(NOTCH_CORNER) $(CORE_MARGIN) \
   $(PORT_PATTERNS) $(PORT_SKEW_LIMIT) $(PORT_SKEW_TARGET) $(PORT_SKEW_BUFFER)
 
 # STAGES
-.PHONY: cts grt drt eco swap final gds views
+.PHONY: cts grt drt reroute swap final gds views
 
 cts: $(PNR_DIR)/7_cts.odb
 grt: $(PNR_DIR)/8_grt.odb
 drt: $(PNR_DIR)/9_drt.odb
-eco: $(PNR_DIR)/9_eco.odb
+reroute: $(PNR_DIR)/9_reroute.odb
 swap: $(PNR_DIR)/9_swap.odb
 final: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
@@ -131,21 +131,21 @@ $(PNR_DIR)/9_drt.odb: $(BUILD)/stamps/drt
 
 # The last misses are repaired on the extracted timing of the routed
 # database, and the block is then routed again from fresh guides
-# (flow/eco.tcl says why not only the changed nets).
-$(eval $(call content_stamp,eco,$(PNR_DIR)/9_drt.odb flow/eco.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
+# (flow/reroute.tcl says why not only the changed nets).
+$(eval $(call content_stamp,reroute,$(PNR_DIR)/9_drt.odb flow/reroute.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(DRT_END_ITERATION) \
-  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_REPAIR) $(ROUTE_THREADS) $(SLVT_LIMIT)))
-$(PNR_DIR)/9_eco.odb: $(BUILD)/stamps/eco
-	$(PNR_RUN) -log $(PNR_DIR)/9_eco.log flow/eco.tcl
+  $(REROUTE_SETUP_MARGIN) $(REROUTE_HOLD_MARGIN) $(REROUTE_SLEW_MARGIN) $(REROUTE_CAP_MARGIN) $(REROUTE_REPAIR) $(ROUTE_THREADS) $(SLVT_LIMIT)))
+$(PNR_DIR)/9_reroute.odb: $(BUILD)/stamps/reroute
+	$(PNR_RUN) -log $(PNR_DIR)/9_reroute.log flow/reroute.tcl
 
 # SLVT twins for the paths and slews that the second route left short, with
 # no wire changed: one session finds the swaps on extracted parasitics, a
-# second makes them on the routed database (flow/eco_swap.tcl says why).
-$(eval $(call content_stamp,swap,$(PNR_DIR)/9_eco.odb flow/eco_swap.tcl $(ROUTE_SETUP),\
+# second makes them on the routed database (flow/vt_swap.tcl says why).
+$(eval $(call content_stamp,swap,$(PNR_DIR)/9_reroute.odb flow/vt_swap.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(SWAP_SETUP_MARGIN) $(SLVT_LIMIT)))
 $(PNR_DIR)/9_swap.odb: $(BUILD)/stamps/swap
-	SWAP_PASS=find $(PNR_RUN) -log $(PNR_DIR)/9_swap_find.log flow/eco_swap.tcl
-	SWAP_PASS=apply $(PNR_RUN) -log $(PNR_DIR)/9_swap.log flow/eco_swap.tcl
+	SWAP_PASS=find $(PNR_RUN) -log $(PNR_DIR)/9_swap_find.log flow/vt_swap.tcl
+	SWAP_PASS=apply $(PNR_RUN) -log $(PNR_DIR)/9_swap.log flow/vt_swap.tcl
 
 $(eval $(call content_stamp,final,$(PNR_DIR)/9_swap.odb flow/finish.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(FILL_CELLS)))

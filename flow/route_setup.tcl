@@ -29,7 +29,7 @@ proc read_stage {odb} {
 
 # PARASITICS AND CONSTRAINTS
 proc load_rc {} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/layer_rc.tcl
   # The platform's clock wire (51 ohm/um) is far above M5, where the trunks run.
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \

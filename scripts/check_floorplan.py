@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Usage: scripts/check_floorplan.py PLACED.odb flow/pnr.mk
+# Usage: scripts/check_floorplan.py PLACED.odb flow/pnr.mk SYNTH_STAT.txt
 import fnmatch
 import os
 import re
@@ -38,11 +38,11 @@ def verdict():
 
 
 # INPUTS
-if len(sys.argv) != 3:
-    print("usage: check_floorplan.py PLACED.odb SETTINGS.mk")
+if len(sys.argv) != 4:
+    print("usage: check_floorplan.py PLACED.odb SETTINGS.mk SYNTH_STAT.txt")
     sys.exit(1)
-database_path, settings_path = sys.argv[1:3]
-for path in (database_path, settings_path):
+database_path, settings_path, stat_path = sys.argv[1:4]
+for path in (database_path, settings_path, stat_path):
     if not os.path.isfile(path):
         print(f"check_floorplan: FAIL cannot read {path}")
         sys.exit(1)
@@ -53,7 +53,7 @@ with open(settings_path) as handle:
         match = re.match(r"^\s*(?:export\s+)?([A-Z_]+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
-required = ["NOTCH_CORNER", "CORE_MARGIN", "MACRO_HALO", "BANK_CHANNEL", "UTIL_MIN", "UTIL_MAX",
+required = ["DIE_SIDE", "NOTCH_CORNER", "UTIL_TARGET", "CORE_MARGIN", "MACRO_HALO", "BANK_CHANNEL", "UTIL_MIN", "UTIL_MAX",
             "SCAN_CHAINS", "MIN_SIGNAL_LAYER", "MAX_SIGNAL_LAYER", "SYNC_PATTERN"]
 missing = [name for name in required if name not in settings]
 if missing:
@@ -108,6 +108,53 @@ low, high = float(settings["UTIL_MIN"]), float(settings["UTIL_MAX"])
 print(f"utilization on the L: {utilization:.1f}% (band {low:g} to {high:g}%)")
 if not low <= utilization <= high:
     fail(f"utilization {utilization:.1f}% is outside {low:g} to {high:g}%")
+
+# STARTING UTILIZATION
+# The synthesized standard cells plus the macros over the L-shaped core. The
+# die side must be the multiple of 4.32 um whose start lies nearest the
+# target, so that the notch corner stays on the row and M4 track grids.
+cell_area = None
+stat_macros = {}
+with open(stat_path) as handle:
+    rows = {}
+    for line in handle:
+        match = re.match(r"^\s+(\d+)\s+([0-9.Ee+-]+)\s+(\S+)\s*$", line)
+        if match:
+            rows[match.group(3)] = float(match.group(2))
+        match = re.match(r"^\s*Chip area for module .*:\s+([0-9.]+)\s*$", line)
+        if match:
+            cell_area = sum(area for name, area in rows.items() if not name.startswith("fakeram"))
+            stat_macros = {name: area for name, area in rows.items() if name.startswith("fakeram")}
+if cell_area is None or not stat_macros:
+    fail(f"no cell area or no macros in {stat_path}")
+else:
+    step = 4.32
+    side = float(settings["DIE_SIDE"])
+    target = float(settings["UTIL_TARGET"])
+    macro_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+                     for inst in block.getInsts() if inst.getMaster().isBlock())
+    margin_um = float(settings["CORE_MARGIN"])
+
+    def start_utilization(die_side):
+        l_core = (die_side - 2 * margin_um) ** 2 - (die_side / 2) ** 2
+        return 100.0 * (cell_area + macro_area) / l_core
+
+    if abs(um(die.xMax() - die.xMin()) - side) > 1e-3 or abs(um(die.yMax() - die.yMin()) - side) > 1e-3:
+        fail(f"die is {um(die.dx()):.2f} x {um(die.dy()):.2f} um, settings give {side:g} um")
+    if abs(float(settings["NOTCH_CORNER"]) - side / 2) > 1e-3:
+        fail(f"notch corner {settings['NOTCH_CORNER']} um is not half the die side {side:g} um")
+    steps = [round(side / step) + offset for offset in range(-3, 4)]
+    nearest = min(steps, key=lambda k: abs(start_utilization(k * step) - target))
+    start = start_utilization(side)
+    print(f"starting utilization: {cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros "
+          f"on a {side:g} um die is {start:.1f}% (target {target:g}%)")
+    for k in sorted(steps):
+        print(f"  die {k * step:7.2f} um  start {start_utilization(k * step):5.1f}%")
+    if abs(side / step - round(side / step)) > 1e-6:
+        fail(f"die side {side:g} um is not a multiple of {step} um")
+    elif nearest != round(side / step):
+        fail(f"die side {side:g} um is not the {step} um step nearest {target:g}% "
+             f"({nearest * step:.2f} um starts at {start_utilization(nearest * step):.1f}%)")
 
 # NOTCH
 for row in block.getRows():

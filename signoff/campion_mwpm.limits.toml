@@ -83,3 +83,13 @@ max = 12
 [[goal]]
 figure = "bench_max_latency_cycles"        # FIGURE latency_cycles, longest over conflict-free problems
 max = 50
+
+# OUTLINE
+# Fixed at RTL freeze: a 237.6 um square die with its north-east quarter
+# notched out. The frozen netlist's cells and the nine macros fill 46% of the
+# L-shaped core at this side, the 4.32 um grid step nearest 46%.
+
+[[goal]]
+figure = "die_area_um2"
+min = 56450
+max = 56460

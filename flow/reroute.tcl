@@ -10,10 +10,10 @@ set block [ord::get_db_block]
 
 # Extraction drops the router's patches from the database in memory (the
 # sign-off routing check found 26,631 M2 minimum-area misses and no patch
-# in r11, whose ECO stage wrote its database after extraction). A stage
+# in r11, whose reroute stage wrote its database after extraction). A stage
 # that changes nothing passes the routed database on as a copy.
 proc pass_routed_database {build} {
-  file copy -force $build/9_drt.odb $build/9_eco.odb
+  file copy -force $build/9_drt.odb $build/9_reroute.odb
 }
 
 # ROUTED PARASITICS
@@ -29,15 +29,15 @@ set port_misses [report_port_registers]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "ECO ROUTED setup $setup_slack ps, hold $hold_slack ps, $electrical_misses slew and capacitance misses"
+puts "REROUTE ROUTED setup $setup_slack ps, hold $hold_slack ps, $electrical_misses slew and capacitance misses"
 if {$setup_slack >= 0 && $hold_slack >= 0 && $port_misses == 0 && $electrical_misses == 0} {
-  puts "ECO none needed"
+  puts "REROUTE none needed"
   elapsed $start
   pass_routed_database $build
   exit
 }
-if {!$::env(ECO_REPAIR)} {
-  puts "ECO SKIPPED with setup $setup_slack ps, hold $hold_slack ps, $port_misses port registers outside"
+if {!$::env(REROUTE_REPAIR)} {
+  puts "REROUTE SKIPPED with setup $setup_slack ps, hold $hold_slack ps, $port_misses port registers outside"
   elapsed $start
   pass_routed_database $build
   exit
@@ -82,19 +82,19 @@ report_port_registers
 # Slew and capacitance first, on the routed wires of the first full pass
 # (r4c: 13,714 slew misses at SS), then setup and hold.
 # Setup and hold are repaired with margins, since the whole block is routed
-# again afterwards: in the ECO trial on r11, repair with no setup margin and
+# again afterwards: in the repair trial on r11, repair with no setup margin and
 # 10 ps of hold margin ended at -29.1 ps and +10.0 ps, and the routed result
 # read -28.5 ps and -4.9 ps. Paths that repair leaves under the setup margin
 # get SLVT logic cells (swap_critical_to_slvt), ahead of hold repair.
 # Slew and capacitance are repaired with margins (percent of the limits) for
 # the same reason: in r12, repair without them left 106 pins over the slew
 # limit at SS once the block was routed again (228 before repair).
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-if {$setup_slack < $::env(ECO_SETUP_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-  swap_critical_to_slvt $::env(ECO_SETUP_MARGIN) 4
+repair_design -slew_margin $::env(REROUTE_SLEW_MARGIN) -cap_margin $::env(REROUTE_CAP_MARGIN)
+if {$setup_slack < $::env(REROUTE_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(REROUTE_SETUP_MARGIN) -skip_last_gasp
+  swap_critical_to_slvt $::env(REROUTE_SETUP_MARGIN) 4
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(REROUTE_HOLD_MARGIN)
 report_corners repaired
 clear_notch
 detailed_placement
@@ -117,19 +117,19 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
 }
-puts "ECO NETS CHANGED $changed, ROUTED AGAIN $rerouted"
+puts "REROUTE NETS CHANGED $changed, ROUTED AGAIN $rerouted"
 
 # GUIDES AND DETAILED ROUTE
 set_layer_adjustments
-global_route -congestion_report_file $build/reports/9_eco_congestion.rpt \
+global_route -congestion_report_file $build/reports/9_reroute_congestion.rpt \
   -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $build/reports/9_eco_drc.rpt \
+detailed_route -output_drc $build/reports/9_reroute_drc.rpt \
   -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 1 -verbose 1
-check_antennas -report_file $build/reports/9_eco_antennas.rpt
+check_antennas -report_file $build/reports/9_reroute_antennas.rpt
 
 estimate_parasitics -placement
 report_vt_mix
 report_port_registers
 elapsed $start
-write_db $build/9_eco.odb
+write_db $build/9_reroute.odb
