@@ -121,6 +121,18 @@ def neighbor_moves(check, rnd):
     return moves
 
 
+def walk(rng, length):
+    current = (rng.randrange(CHECKS), rng.randrange(ROUNDS))
+    nodes = [current]
+    while len(nodes) < length:
+        moves = [move for move in neighbor_moves(*current) if move not in nodes]
+        if not moves:
+            return None
+        current = rng.choice(moves)
+        nodes.append(current)
+    return nodes
+
+
 def to_coordinates(nodes):
     return [(rnd, *check_position(check)) for check, rnd in nodes]
 
@@ -396,7 +408,32 @@ def build_latency(table, boundary):
         if count > 10:
             reduced += 1
         cases.add(problem, table, boundary)
+
+    # three step 2 rounds
+    # Each problem is a few walks of four to six defects among loners, kept only
+    # when step 1 removes nothing, step 2 takes three pairs and the busiest bank
+    # holds exactly six words, which is the longest conflict-free gather. Problems
+    # whose defect pairs span more than 40 words are skipped, because the bench
+    # loads every such word and the table load sets the run time.
+    for count in (15, 16, 15, 16, 15, 16, 15, 16):
+        check_type = len(cases.lines) % 2
+        while True:
+            nodes = []
+            while len(nodes) < count:
+                nodes += walk(rng, min(rng.choice([1, 1, 4, 4, 5, 6]), count - len(nodes))) or []
+            problem = make_problem(to_type(to_coordinates(nodes), check_type), check_type=check_type,
+                                   patch=rng.randrange(32))
+            result = decode_detail(pack_problem(problem), table, boundary)
+            if result.kind != "corr" or result.predecoded.step1_pairs or len(result.predecoded.step2_pairs) != 3:
+                continue
+            if result.bank_load == 6 and len(defect_words(result.defects)) <= 40:
+                break
+        cases.add(problem, table, boundary, "%d defects, three step 2 rounds" % count)
     return cases
+
+
+def defect_words(defects):
+    return {word_index(first[0], second[0]) for k, first in enumerate(defects) for second in defects[k + 1:]}
 
 
 def build_overflow(table, boundary):
