@@ -17,33 +17,36 @@ database.
 Outline
 -------
 
-We size the outline so that the synthesized cell area plus the macro area
-fills 46% of the L-shaped core. The core is inset from the die by a margin
-``m`` on every edge, the notch edges included, so for a die side ``S`` the L
-has an area of ``(S - 2m)^2 - (S/2)^2``.
+We size the outline so that the frozen netlist's standard-cell area plus the
+macro area fills 46% of the L-shaped core. The core is inset from the die by
+a margin ``m`` on every edge, the notch edges included, so for a die side
+``S`` the L has an area of ``(S - 2m)^2 - (S/2)^2``.
 
 We take ``m`` = 2.16 um, because that is the smallest distance on both the
-row grid (0.27 um) and the M4 track grid (0.048 um). The side is then rounded
-to a multiple of 4.32 um, so that the notch corner ``S/2`` also lies on both
-grids.
+row grid (0.27 um) and the M4 track grid (0.048 um). The side is a multiple
+of 4.32 um, so that the notch corner ``S/2`` also lies on both grids, and we
+take the multiple that starts nearest 46%.
 
 ========================================== =====================
 Quantity                                   Value
 ========================================== =====================
-Synthesized standard-cell area             10,922 um2
+Standard-cell area of the frozen netlist   11,393 um2
 Macro area (eight banks and the queue)     7,174 um2
-Core area needed at 46%                    39,339 um2
-Die side for that area                     234.8 um
-Die side, nearest multiple of 4.32 um      233.28 um
-Notch corner (from the die origin)         116.64 um
-L-shaped core area                         38,818 um2
-Starting utilization                       46.6%
+Core area needed at 46%                    40,363 um2
+Die side for that area                     237.7 um
+Die side, nearest start to 46% on 4.32 um  237.6 um
+Notch corner (from the die origin)         118.8 um
+L-shaped core area                         40,306 um2
+Starting utilization                       46.1%
 ========================================== =====================
 
-The next multiple, 237.6 um, would start at 44.9%. The scan swap adds
-0.073 um2 for each flop (DFFHQNx1 to SDFHx1), 620 um2 or 1.6 points for 8,495
-flops, and taps add about one point. Port buffers, the scan enable tree and
-timing repair add more during placement, so the check holds the placed
+The neighbouring multiples start at 47.8% (233.28 um, the side that the
+first synthesis gave and that runs up to r14 used) and 44.4% (241.92 um).
+``scripts/check_floorplan.py`` computes the start from the synthesis report
+and the placed macros, and fails unless the die is the multiple nearest 46%.
+The scan swap adds 0.073 um2 for each flop (DFFHQNx1 to SDFHx1), about 1.6
+points, and taps add about one point. Port buffers, the scan enable tree
+and timing repair add more during placement, so the check holds the placed
 database to a band of 44% to 60% on the L.
 
 Notch

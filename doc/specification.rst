@@ -245,22 +245,30 @@ two mirrored pairs whose pin sides face a shared channel. No bank is turned by
 90 degrees, because every fin and gate of the process runs one way. The
 floorplan and power grid note gives the channels, the pin edges and the grid.
 
-The final outline is a square die of 233.28 um by 233.28 um. The notch is its
-north-east quarter, from (116.64, 116.64) um to the die corner, and the core is
+The final outline is a square die of 237.6 um by 237.6 um. The notch is its
+north-east quarter, from (118.8, 118.8) um to the die corner, and the core is
 inset by 2.16 um from every edge, the notch edges included. We derive it from
-46% starting utilization as follows:
+46% starting utilization of the frozen netlist as follows:
 
-- The first full synthesis gave 10,922 um2 of standard cells, and the nine
-  macros take 7,174 um2, so 46% needs an L-shaped core of 39,339 um2.
+- The frozen RTL synthesizes to 11,393 um2 of standard cells (88,871 cells),
+  and the nine macros take 7,174 um2, so 46% needs an L-shaped core of
+  40,363 um2.
 - For a die side S and margin m, the L has an area of (S - 2m)^2 - (S/2)^2.
-  With m = 2.16 um this gives S = 234.8 um.
-- S is rounded to the nearest multiple of 4.32 um, 233.28 um, so that the
-  notch corner S/2 lies on both the row grid (0.27 um) and the M4 track grid
-  (0.048 um). The L then has 38,818 um2, and the first synthesis started at
-  46.6%.
+  With m = 2.16 um this gives S = 237.7 um.
+- S is a multiple of 4.32 um, so that the notch corner S/2 lies on both the
+  row grid (0.27 um) and the M4 track grid (0.048 um). Of those sides, 237.6
+  um starts nearest 46%:
 
-The frozen RTL synthesizes to 11,366 um2 of standard cells (89,085 cells, run r4),
-which starts at 47.9% on the same outline.
+  ======== ============= ====================
+  Side     L-shaped core Starting utilization
+  ======== ============= ====================
+  233.28   38,818 um2    47.8%
+  237.6    40,306 um2    46.1%
+  241.92   41,822 um2    44.4%
+  ======== ============= ====================
+
+The first full synthesis (10,922 um2) had given 233.28 um, on which the
+frozen netlist starts at 47.8%.
 
 Unit notes
 ----------

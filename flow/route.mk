@@ -186,3 +186,15 @@ $(VIEWS_DIR)/model.sdc: constraints/func.sdc
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/model.sdc flow/views.tcl $(ROUTE_SETUP)
 	VIEWS_DIR=$(VIEWS_DIR) ROUTE_CORNERS=$* VIEW_STEP=liberty PNR_SDC=$(VIEWS_DIR)/model.sdc \
 	  $(PNR_RUN) -log $(VIEWS_DIR)/liberty_$*.log flow/views.tcl
+
+# RC CALIBRATION
+# The estimate that repair sees before detailed routing, against extraction
+# of the routed database, net by net and fitted by layer
+rc-calibration: $(PNR_DIR)/8_grt.odb $(PNR_DIR)/9_drt.odb flow/rc_calibration.tcl scripts/rc_compare.py flow/layer_rc.tcl
+	@mkdir -p $(PNR_DIR)/rc_calibration $(PNR_DIR)/reports
+	CALIBRATION_PASS=estimate $(PNR_RUN) -log $(PNR_DIR)/rc_calibration/estimate.log flow/rc_calibration.tcl
+	CALIBRATION_PASS=extract $(PNR_RUN) -log $(PNR_DIR)/rc_calibration/extract.log flow/rc_calibration.tcl
+	$(PNR_PY) scripts/rc_compare.py $(PNR_DIR)/9_drt.odb $(PNR_DIR)/rc_calibration/extracted.spef \
+	  $(PNR_DIR)/rc_calibration/estimate.spef $(PLATFORM_DIR)/setRC.tcl > $(PNR_DIR)/reports/rc_calibration.txt; \
+	  status=$$?; cat $(PNR_DIR)/reports/rc_calibration.txt; exit $$status
+	grep -h "^CORNER" $(PNR_DIR)/rc_calibration/estimate.log $(PNR_DIR)/rc_calibration/extract.log

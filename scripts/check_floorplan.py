@@ -118,8 +118,8 @@ stat_macros = {}
 with open(stat_path) as handle:
     rows = {}
     for line in handle:
-        match = re.match(r"^\s+(\d+)\s+([0-9.Ee+-]+)\s+(\S+)\s*$", line)
-        if match:
+        match = re.match(r"^\s+(\d+)\s+(\d[0-9.Ee+-]*)\s+(\S+)\s*$", line)
+        if match and match.group(3) != "cells":
             rows[match.group(3)] = float(match.group(2))
         match = re.match(r"^\s*Chip area for module .*:\s+([0-9.]+)\s*$", line)
         if match:
