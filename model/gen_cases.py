@@ -296,6 +296,20 @@ def directed_cases(table, boundary):
     case("sixteen isolated defects, overflow", loners(16), check=is_ovf)
     case("sixteen defects, step 1 to ten", pair_space(1, 3, 2) + pair_time(5, 5, 5) + pair_space(7, 1, 0)
          + loners(10), check=lambda r: len(r.predecoded.step1_pairs) == 3 and r.kind == "corr")
+    case("step 1 pair in slots 7 and 15, rows 8 and 9",
+         pair_space(1, 3, 2) + pair_time(5, 5, 5) + loners(3) + pair_space(8, 2, 4)[:1] + loners(7, 3)
+         + pair_space(8, 2, 4)[1:],
+         check=lambda r: (7, 15) in r.predecoded.step1_pairs and len(r.predecoded.step1_pairs) == 3
+         and r.kind == "corr")
+
+    # nodes far from their slots
+    # Step 1 removes seven of slots 0 to 11, so node 5 sits in slot 12 and pairs
+    # with slot 15, an odd partner code.
+    split = pair_time(9, 7, 1)
+    case("node 5 in slot 12, partner in slot 15",
+         pair_space(1, 3, 2) + pair_time(5, 5, 5) + pair_space(7, 1, 0) + split[:1] + loners(5) + [(3, 3, 7)]
+         + split[1:] + loners(1, 5) + [(5, 3, 7)],
+         check=lambda r: r.node_slot[5] == 12 and partner_codes(r)[12] == 15)
 
     # malformed
     base = pair_space(4, 4, 2) + [(3, 5, 5)]

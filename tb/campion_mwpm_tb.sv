@@ -130,6 +130,7 @@ module campion_mwpm_tb;
   int send_list [$];
   int corr_expected [$];
   int ovf_expected [$];
+  longint offer_cycle [MAX_PROBLEMS];
   longint accept_cycle [MAX_PROBLEMS];
   longint valid_cycle [MAX_PROBLEMS];
   longint done_cycle [MAX_PROBLEMS];
@@ -316,6 +317,7 @@ module campion_mwpm_tb;
     end else if (send_list.size() > 0 && random_below(100) >= prob_gap_pct) begin
       offer_index = send_list.pop_front();
       offer_seen = accepted_total;
+      offer_cycle[offer_index] = cycle;
       prob_data = problems[offer_index];
       prob_valid = 1'b1;
     end else begin
@@ -955,6 +957,9 @@ module campion_mwpm_tb;
       int allowed;
       send_list.push_back(i);
       wait_done(i, 2000);
+      if (accept_cycle[i] != offer_cycle[i] + 1)
+        fail($sformatf("%s offered to an idle block at cycle %0d and accepted at cycle %0d", describe(i),
+                       offer_cycle[i], accept_cycle[i]));
       wait_status_idle(describe(i));
       if (expects[i][96])
         continue;
@@ -971,9 +976,14 @@ module campion_mwpm_tb;
     else
       $display("FIGURE latency_cycles %0d", worst);
 
+    // The first problem of the burst is still in the input register on the
+    // next edge, so no queue read can meet a write and prob_ready must stay high.
     burst = count < 6 ? count : 6;
     send_set(first, burst);
     wait_drained(4000, "latency burst");
+    if (burst > 1 && accept_cycle[first + 1] != accept_cycle[first] + 1)
+      fail($sformatf("burst into an idle block: first problem accepted at cycle %0d, second at %0d, expected %0d",
+                     accept_cycle[first], accept_cycle[first + 1], accept_cycle[first] + 1));
     if (!expects[first][96]) begin
       int latency = latency_of(first);
       int allowed = LATENCY_LIMIT + (load_of(first) > CONFLICT_FREE_LOAD ? load_of(first) - CONFLICT_FREE_LOAD : 0);
@@ -1516,6 +1526,7 @@ module campion_mwpm_tb;
     for (int i = 0; i < MAX_PROBLEMS; i++) begin
       done[i] = 1'b0;
       loose[i] = 1'b0;
+      offer_cycle[i] = 0;
       accept_cycle[i] = 0;
       valid_cycle[i] = 0;
       done_cycle[i] = 0;
