@@ -162,22 +162,32 @@ $(PNR_DIR)/6_final.gds: $(BUILD)/stamps/gds
 # The Liberty is written one corner a session, from a copy of the functional
 # SDC without set_driving_cell, which write_timing_model would count into
 # every arc.
-views: $(foreach view,gds lef v spef sdc,$(VIEWS_DIR)/$(DESIGN).$(view)) \
+# The kit has one set of extraction rules, so the SPEF of each corner is the
+# same extraction under the corner's name.
+VIEW_CORNERS ?= SS TT FF
+views: $(foreach view,gds lef v,$(VIEWS_DIR)/$(DESIGN).$(view)) $(VIEWS_DIR)/$(DESIGN)_physical.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
   $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).spef: $(PNR_DIR)/6_final.odb
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef): $(PNR_DIR)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(PNR_DIR)/6_final.spef $@
 
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).sdc &: \
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v &: \
   $(PNR_DIR)/6_final.odb flow/views.tcl $(ROUTE_SETUP)
 	@mkdir -p $(@D)
 	VIEWS_DIR=$(VIEWS_DIR) ROUTE_CORNERS=slow VIEW_STEP=abstract PNR_SDC=constraints/func.sdc \
 	  $(PNR_RUN) -log $(VIEWS_DIR)/abstract.log flow/views.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(PNR_DIR)/6_final.odb constraints/%.sdc flow/views.tcl $(ROUTE_SETUP)
+	@mkdir -p $(@D)
+	VIEWS_DIR=$(VIEWS_DIR) ROUTE_CORNERS=slow VIEW_STEP=sdc VIEW_MODE=$* PNR_SDC=constraints/$*.sdc \
+	  $(PNR_RUN) -log $(VIEWS_DIR)/sdc_$*.log flow/views.tcl
 
 $(VIEWS_DIR)/model.sdc: constraints/func.sdc
 	@mkdir -p $(@D)

@@ -79,10 +79,13 @@ def serpentine(names, chains):
     strips = 2 * chains
     strip_height = (die.yMax() - die.yMin()) / strips
 
+    # Flops at the same x in one strip are ordered by y and name. Without
+    # that the order of a Python set decided, which string hashing changes
+    # from one process to the next, so repeated runs stitched differently.
     def key(name):
         x, y = flops[name].getLocation()
         strip = min(int((y - die.yMin()) / strip_height), strips - 1)
-        return (strip, x if strip % 2 == 0 else -x)
+        return (strip, x if strip % 2 == 0 else -x, y, name)
 
     path = sorted(names, key=key)
     pieces = []

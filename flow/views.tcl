@@ -16,9 +16,15 @@ if {$::env(VIEW_STEP) eq "liberty"} {
   write_timing_model -library_name ${design}_$corners -cell_name $design $views/${design}_$corners.lib
 }
 
-# ABSTRACT, NETLIST AND CONSTRAINTS
+# ABSTRACT AND NETLISTS
 if {$::env(VIEW_STEP) eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog -remove_cells {FILLER* TAPCELL*} $views/$design.v
-  write_sdc -no_timestamp $views/$design.sdc
+  write_verilog -include_pwr_gnd $views/${design}_physical.v
+}
+
+# CONSTRAINTS
+# Each mode's SDC is read alone and written back as OpenSTA holds it.
+if {$::env(VIEW_STEP) eq "sdc"} {
+  write_sdc -no_timestamp $views/${design}_$::env(VIEW_MODE).sdc
 }
