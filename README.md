@@ -129,9 +129,16 @@ Every stage reruns when the content of its inputs changes, not their dates, so
 a fresh checkout rebuilds only what differs. Each route stage also reruns when
 one of its own settings in `flow/route.mk` changes. Thread counts are pinned:
 `NUM_THREADS` (8 by default) for every stage but detailed routing, which runs
-alone on `ROUTE_THREADS` (14). Runs still do not repeat to the last digit:
-from the same netlist, global placement of r11 ended 27 um of wire away from
-r9's at the same 8 threads.
+alone on `ROUTE_THREADS` (14). Up to r15, runs did not repeat to the last
+digit (placement of r11 ended 27 um of wire away from r9's at the same 8
+threads). The cause that we found is scan stitching, which took the order
+of flops at the same x from a Python set, and string hashing changes from
+one process to the next (the databases of r9 and r11 no longer exist, so
+that pair was not compared again). A repeat of r15's placement gave byte-identical databases up to
+global placement (floorplan, power grid, scan swap, crossbar matrix and
+global placement, three global placements of the same input at 8 threads)
+and a different stitched database. With the tie broken by position and
+name (commit 900ba1e), two stitches of the same placement are identical.
 
 CI runs `.ci/run`, which calls `make ci`:
 
