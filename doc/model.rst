@@ -112,22 +112,25 @@ with W = 1, and the time-like word of check (5,5) used for the ties.
 ========== ======== ===========================================================
 Set        Problems Content
 ========== ======== ===========================================================
-directed   44       Counts 0 to 2, odd counts with the boundary, folded winning
+directed   46       Counts 0 to 2, odd counts with the boundary, folded winning
                     pairs in an even and an odd count, Z problems (the weight-1
                     pair, step 1, step 2, overflow), step 1, step 2 priority,
                     three rounds, no eligible pair, 16 isolated defects,
                     malformed problems (count 17 and 31, round 12, wrong
                     parity, row 12, column 0 for X, row 0 for Z, an X check in
                     a Z problem), a bad slot above the count, duplicates, ten
-                    defects on one check, the shared-word case, ties
+                    defects on one check, the shared-word case, a step 1 pair
+                    in slots 7 and 15, node 5 in slot 12, ties
 random     300      0 to 16 defects, mostly clustered in space and time, both
                     types. 17 overflow and 11 malformed
 sustained  400      Ten defects each. Uniform and time-like-heavy problems
                     alternate
-latency    60       Exact problems with at most six words on any bank,
-                    including the shared-word case, ten defects on one check and
+latency    68       Exact problems with at most six words on any bank,
+                    including the shared-word case, ten defects on one check,
                     12 problems of 11 to 14 defects that the predecoder brings
-                    to ten nodes or fewer
+                    to ten nodes or fewer, and eight of 15 and 16 defects that
+                    need three step 2 rounds and have six words on the busiest
+                    bank
 overflow   120      11 to 16 defects, 60 overflow and 60 exact, mixed
 rewrite    25       Decoded with the table after the 25 writes of
                     ``rewrite.writes.hex``. Each reads a rewritten word, and 12

@@ -48,9 +48,10 @@ Assembly         ``assembly``             2
 
 The sum for a problem without bank conflicts is 40 cycles when the predecoder
 removes nothing and 47 after two step 2 rounds. After three rounds (15 or 16
-defects) it is 50 cycles, exactly the latency target. This case is computed
-and not measured, because the bench's latency run has no problem that needs
-three rounds. At commit b531e59 that run gives a longest latency of 44 cycles.
+defects) it is 50 cycles, exactly the latency target. The bench's latency run
+holds eight such problems, each with six words on its busiest bank. In the
+bench check at commit 900ba1e (``signoff run signoff/campion_mwpm.toml --only
+bench``) every one of them measures 50 cycles, the longest latency of the run.
 
 Clock-gated registers use ``clock_gate``, the SRAMs ``queue_ram`` and
 ``bank_ram``, and the resets ``reset_sync``. These wrappers hold every kit cell

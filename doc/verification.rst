@@ -41,10 +41,9 @@ Every run starts the same way:
   word), followed by all 60 ``BOUNDARY`` entries.
 * ``CONTROL.ENABLE`` is set.
 
-A full table load takes 3,720 accesses, or 37,000 ``clk`` cycles, and the RTL
-simulates at about 5,000 cycles per second. A full load in each of the nine runs
-would take the whole time budget, so each run loads only the words that its
-problems can read. These are the words of every pair of used slots in every
+A full table load takes 3,720 accesses, or 37,000 ``clk`` cycles. A full load
+in each of the nine runs would add about 170,000 cycles, close to the bench's
+whole length, so each run loads only the words that its problems can read. These are the words of every pair of used slots in every
 well-formed problem that is not an overflow problem, a superset of what the
 block reads after predecoding. The words that a run addresses directly are
 added to its set. A word that is not loaded is never read by a correct design.
@@ -117,6 +116,25 @@ one for each word above six on its busiest bank (bits 111:104 of its
 expectation). ``FIGURE latency_cycles`` is the longest latency over problems
 with at most six words on the busiest bank.
 
+The run also checks the input port. A problem offered to the idle block must be
+accepted on the next edge. In the burst, the second problem must be accepted on
+the edge after the first, because the first is then still in the input register
+and no queue read can meet a queue write in that cycle. These are the only
+reasons for a low ``prob_ready`` in the interface specification, section Shared
+resources and their order, apart from ``ENABLE``, a full queue and reset.
+
+The latency set ends with eight problems of 15 and 16 defects, both types, that
+the predecoder brings to ten nodes in three step 2 rounds with no step 1 pair.
+Each has exactly six words on its busiest bank, so it reaches the 50-cycle sum
+of the specification, section Units. The generator checks the pairs and the
+load of each with the reference model before it writes them.
+
+At commit 900ba1e, whose bench, cases and RTL are those of commit d7c152c, the
+run measures 50 cycles for each of the eight and prints ``FIGURE
+latency_cycles 50`` (``signoff run signoff/campion_mwpm.toml --only bench``,
+output in ``build/signoff/verif_bench``). The other 60 problems reach at most
+44 cycles, and the first problem of the burst 35.
+
 ``FIGURE problem_interval_cycles`` comes from the ``workload`` run. It is the
 time from the first to the last result, divided by the number of problems less
 one. We measure at the output because ``prob_valid`` stays high and the 64-entry
@@ -141,14 +159,17 @@ Runs
        power.
    * - ``latency``
      - latency
-     - Each problem alone into an idle block: latency limit, latency figure,
-       ``STATUS.IDLE`` after each problem. Then a burst of six problems into
-       the idle block, whose first problem must meet the same limit.
+     - Each problem alone into an idle block: accepted on the next edge,
+       latency limit, latency figure, ``STATUS.IDLE`` after each problem. Then
+       a burst of six problems into the idle block, whose first two problems
+       must be accepted on consecutive edges and whose first problem must meet
+       the same limit.
    * - ``directed``
      - directed
      - Malformed problems (error bit, codes, ``MALFORMED``), the folded winning
        pair in odd and even counts, Z-type problems, odd counts and boundary
-       matches.
+       matches. A step 1 pair in slots 7 and 15 on rows 8 and 9, and node 5 in
+       slot 12 with its partner in slot 15.
    * - ``random``
      - random
      - Random gaps on ``prob_*`` and random low readies on ``corr_*`` and
@@ -208,24 +229,28 @@ word.
 Run time
 --------
 
-The nine runs take 187,000 ``clk`` cycles together, and loading the tables
-takes 161,000 of them. The RTL simulates at 3,000 to 5,400 cycles per second,
-depending on the other load on the machine. We measured 44 to 46 s for all runs
-on a shared machine (load average 9 to 14), which is above the 40 s budget. At
-the highest speed we saw, the runs would take about 35 s.
+The nine runs take 196,600 ``clk`` cycles together, and loading the tables
+takes 166,500 of them. The table gives each run's simulation time in the bench
+check of commit 900ba1e (``signoff run signoff/campion_mwpm.toml --only bench
+-j 1``, output in ``build/signoff/verif_bench``), on a shared machine with a
+load average of 5 to 9. The runs took 2.6 s together against the budget of
+40 s, at 50,000 to 80,000 cycles per second. The whole check, with the
+Verilator build, took 72 s. In the sign-off run of the mutants at commit
+d7c152c, under a load average of about 12, the same runs took 3.2 s and the
+bench check 188 s.
 
 ================ ========= ============ ==========
 Run              Cycles    Loading      Time (s)
 ================ ========= ============ ==========
-``workload``     40,421    36,747       9.6
-``latency``      17,707    15,067       4.0
-``directed``     7,061     6,627        1.9
-``random``       38,129    35,507       9.4
-``backpressure`` 29,273    28,407       6.6
-``registers``    15,949    6,667        4.4
-``rewrite``      19,515    18,107       4.3
-``core_reset``   11,197    7,067        3.8
-``axi_reset``    7,839     6,667        1.6
+``workload``     40,433    36,747       0.52
+``latency``      21,407    17,987       0.27
+``directed``     7,785     7,327        0.10
+``random``       38,141    35,507       0.51
+``backpressure`` 29,331    28,407       0.36
+``registers``    19,181    7,367        0.26
+``rewrite``      19,523    18,107       0.29
+``core_reset``   12,151    7,707        0.19
+``axi_reset``    8,599     7,367        0.11
 ================ ========= ============ ==========
 
 Each table access takes five AXI cycles, and a word needs two. Presenting the
@@ -237,6 +262,105 @@ simulation time in two blocks of ``enumerator`` and 10% in one block of
 ``assembly``. One of the enumerator blocks runs about 1,280 times per cycle. The
 bench takes under 1%. The run time therefore depends on how fast those blocks
 simulate, and not on the bench.
+
+Mutants
+-------
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic, and passes at 26 and 14 caught. CI runs the default draw. We ran it with
+``signoff run signoff/campion_mwpm.toml --only mutants -j 2`` (with ``bench``
+added for commit d7c152c, and ``--seed 2`` for the other draw).
+
+============ ========= ===================================== ======== ======== ======
+Draw         Commit    Output                                All      Control  Result
+============ ========= ===================================== ======== ======== ======
+default      77efe8c   a clean export of the commit          26 of 30 19 of 20 pass
+default      d7c152c   ``build/signoff/verif_mutants``       29 of 30 19 of 20 pass
+seed 2       d7c152c   ``build/signoff/verif_mutants_seed2`` 23 of 30 18 of 20 fail
+============ ========= ===================================== ======== ======== ======
+
+The seed 2 run used the bench, cases and RTL of commit d7c152c. It misses the
+bar of 26 over all modules.
+
+Default draw
+~~~~~~~~~~~~
+
+The default draw at commit 77efe8c left five survivors. Three are caught since
+commit d7c152c, and two change no output after the first core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 9
+     - ``assembly``: in slot 5, node 6's slot is compared with bit 2
+       inverted
+     - No output can show it, see below
+   * - 11
+     - ``input_queue``: bit 4 of the next count inverted in the term that
+       drops ``prob_ready`` before a queue read
+     - Caught by ``latency``. The mutant drops ``prob_ready`` for a cycle
+       after a problem enters an empty queue, and the burst now checks that
+       the second problem is taken on the next edge
+   * - 24
+     - ``predecoder``: in the neighbor test of slots 7 and 15, bit 3 of slot
+       15's row is read as 0 on the low half
+     - Caught by ``directed``, case "step 1 pair in slots 7 and 15, rows 8
+       and 9". Without that pair, twelve isolated defects remain and the
+       problem leaves as overflow
+   * - 31
+     - ``assembly``: bit 0 of node 5's partner code is lost in slot 12
+     - Caught by ``directed``, case "node 5 in slot 12, partner in slot 15".
+       Step 1 removes seven of slots 0 to 11, so node 5 sits in slot 12
+   * - 106
+     - ``core_regs``: ``armed`` set at every edge out of reset
+     - No output can show it after the first core reset, see below
+
+Mutant 9. Dispatch numbers the defect nodes in slot order, so defect node n sits
+in slot n or higher. Slot 5 of the RTL takes node 6 only in slot 5, and the
+mutant only in slot 1. Neither can happen, and boundary and dummy nodes are
+excluded by their kind, so the hit stays 0 in both. The proof from a start of
+zeros cannot see the slot order, because it holds across dispatch, the gather
+and the record FIFO.
+
+Mutant 106. ``armed`` is cleared by the core reset and set at the first edge
+after it at which ``access_request`` is low, so it only matters when the
+request is still high as the core leaves reset. The AXI slave raises a request
+only when ``core_in_reset`` is low, and while it waits drops the request at the
+first AXI edge at which ``core_in_reset`` is high. ``core_in_reset`` follows the
+core's synchronous reset by one edge, and ``reset_sync`` holds that reset for at
+least two cycles. A request raised before the reset has therefore fallen by the
+first edge after the release, and a new one is raised at the second edge at the
+earliest. At the first edge, ``load`` reads the cleared flag in both designs.
+From the second edge on, it sees either a low request or ``armed`` at 1 in
+both. The two differ only from a start with no core reset, and every run
+begins with one.
+
+Seed 2
+~~~~~~
+
+The draw with ``--seed 2`` was run once, on the bench of commit d7c152c.
+Its survivors are listed here and are not answered yet.
+
+====== ==================== =================================================
+Mutant Module               Change
+====== ==================== =================================================
+1      ``gather_crossbar``  Bit 0 of one bank and offset term of pair 37
+                            stuck at 0
+4      ``gather_scheduler`` The issued term of ``served`` stuck at 1
+7      ``gather``           ``~write`` stuck at 1 in ``data_valid`` of bank 3
+8      ``axi_slave``        The B handshake term of ``response_taken`` stuck
+                            at 1
+13     ``record_fifo``      ``!record_empty`` stuck at 1 in ``pop``
+19     ``predecoder``       ``x[0] | y[0]`` stuck at 0 in ``degree_one_next``
+30     ``gather_crossbar``  Bit 1 of one bank and offset term of pair 22
+                            stuck at 1
+94     ``core_regs``        Next value of ``dropped`` stuck at 0 (control)
+101    ``predecoder``       ``removal[67]`` stuck at 0 in ``removed`` (control)
+====== ==================== =================================================
 
 Design review findings
 ----------------------
