@@ -301,6 +301,16 @@ def directed_cases(table, boundary):
          + pair_space(8, 2, 4)[1:],
          check=lambda r: (7, 15) in r.predecoded.step1_pairs and len(r.predecoded.step1_pairs) == 3
          and r.kind == "corr")
+    case("step 1 pair in slots 5 and 8",
+         pair_space(1, 3, 2) + pair_time(5, 5, 5) + loners(1) + pair_space(8, 2, 4)[:1] + loners(2, 1)
+         + pair_space(8, 2, 4)[1:] + loners(7, 3),
+         check=lambda r: (5, 8) in r.predecoded.step1_pairs and len(r.predecoded.step1_pairs) == 3
+         and r.kind == "corr")
+    chain = path3(3, 1, 7)
+    case("slot 1 between slots 12 and 14, kept by step 1",
+         loners(1) + chain[1:2] + pair_space(1, 3, 2) + pair_time(5, 5, 5) + pair_space(7, 7, 0) + loners(4, 1)
+         + chain[:1] + loners(1, 5) + chain[2:] + loners(1, 6),
+         check=lambda r: len(r.predecoded.step1_pairs) == 3 and r.predecoded.present[1] and r.kind == "corr")
 
     # nodes far from their slots
     # Step 1 removes seven of slots 0 to 11, so node 5 sits in slot 12 and pairs

@@ -1118,6 +1118,35 @@ module campion_mwpm_tb;
   endtask
 
   // RUN: REGISTERS
+  task automatic hold_response(input bit write_access);
+    int resp;
+    logic [31:0] data;
+    if (write_access)
+      bready_hold = 1'b1;
+    else
+      rready_hold = 1'b1;
+    fork
+      if (write_access)
+        axi_write(boundary_addr(3), {28'h0, boundary[3]}, resp);
+      else
+        axi_read(ID_ADDR, data, resp);
+      begin
+        int waited = 0;
+        while (!(write_access ? s_axi_bvalid : s_axi_rvalid) && waited < 200) begin
+          @(posedge axi_clk);
+          waited++;
+        end
+        if (!(write_access ? s_axi_bvalid : s_axi_rvalid))
+          fail($sformatf("no %s response to hold", write_access ? "B" : "R"));
+        repeat (10) @(posedge axi_clk);
+        bready_hold = 1'b0;
+        rready_hold = 1'b0;
+      end
+    join
+    if (!write_access && resp == OKAY && data !== ID_VALUE)
+      fail($sformatf("ID read with rready held returned %h", data));
+  endtask
+
   task automatic run_registers();
     int first;
     int count;
@@ -1193,6 +1222,12 @@ module campion_mwpm_tb;
     axi_strobe = 4'hF;
     expect_read(boundary_addr(2), {28'h0, ~boundary[2]}, 32'hF, "BOUNDARY[2] written with no strobes");
     reg_write(boundary_addr(2), {28'h0, boundary[2]});
+
+    // responses held by the master
+    // The AXI monitor fails a B or R response that falls or changes before
+    // its handshake, so each is held here for ten AXI cycles.
+    hold_response(1'b1);
+    hold_response(1'b0);
 
     // write and read issued together
     begin
