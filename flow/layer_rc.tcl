@@ -1,10 +1,12 @@
 # LAYER RC
-# The kit's correlation values, each layer scaled by the factors below.
-# ::kit_cap_scale, where a kit update sets it, multiplies the capacitance
-# of the layers that it names on top of that.
+# The kit's correlation values, each layer scaled by {resistance capacitance}
+# factors from a fit of r15's extracted nets to their routed length on each
+# layer (make rc-calibration). M1 carries no routed wire and keeps the kit's
+# values. ::kit_cap_scale, where a kit update sets it, multiplies the
+# capacitance of the layers that it names on top of that.
 set layer_rc_scale {
-  M1 {1.0 1.0} M2 {1.0 1.0} M3 {1.0 1.0} M4 {1.0 1.0}
-  M5 {1.0 1.0} M6 {1.0 1.0} M7 {1.0 1.0}
+  M1 {1.0 1.0} M2 {0.643 1.037} M3 {0.861 1.073} M4 {0.887 1.013}
+  M5 {0.984 1.117} M6 {1.001 1.048} M7 {0.998 1.176}
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl

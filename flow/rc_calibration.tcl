@@ -13,6 +13,7 @@ if {$::env(CALIBRATION_PASS) eq "estimate"} {
   load_rc
   set_layer_adjustments
   global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+  # One SPEF a corner, named estimate_slow.spef and estimate_fast.spef
   estimate_parasitics -global_routing -spef_file $out/estimate.spef
   load_constraints
   report_corners estimate

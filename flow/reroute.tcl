@@ -4,7 +4,6 @@ set start [clock seconds]
 
 read_stage $build/9_drt.odb
 load_rc
-load_constraints
 set_repair_cells
 set block [ord::get_db_block]
 
@@ -18,11 +17,16 @@ proc pass_routed_database {build} {
 
 # ROUTED PARASITICS
 # Each corner reads the extracted SPEF on its own, as in the final stage.
+# The SDC is read after the SPEF, because its port budgets take the mean
+# clock arrival when they are set: read before, in r15, they took it from
+# unrouted clock nets, and the worst port path read -17.1 ps against -3.7 ps
+# on the same SPEF with the SDC read after.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/9_drt.spef
 foreach corner $corners {
   read_spef -corner $corner $build/9_drt.spef
 }
+load_constraints
 report_corners routed
 set port_misses [report_port_registers]
 

@@ -205,6 +205,6 @@ rc-calibration: $(PNR_DIR)/8_grt.odb $(PNR_DIR)/9_drt.odb flow/rc_calibration.tc
 	CALIBRATION_PASS=estimate $(PNR_RUN) -log $(PNR_DIR)/rc_calibration/estimate.log flow/rc_calibration.tcl
 	CALIBRATION_PASS=extract $(PNR_RUN) -log $(PNR_DIR)/rc_calibration/extract.log flow/rc_calibration.tcl
 	$(PNR_PY) scripts/rc_compare.py $(PNR_DIR)/9_drt.odb $(PNR_DIR)/rc_calibration/extracted.spef \
-	  $(PNR_DIR)/rc_calibration/estimate.spef $(PLATFORM_DIR)/setRC.tcl > $(PNR_DIR)/reports/rc_calibration.txt; \
+	  $(PNR_DIR)/rc_calibration/estimate_slow.spef $(PLATFORM_DIR)/setRC.tcl > $(PNR_DIR)/reports/rc_calibration.txt; \
 	  status=$$?; cat $(PNR_DIR)/reports/rc_calibration.txt; exit $$status
 	grep -h "^CORNER" $(PNR_DIR)/rc_calibration/estimate.log $(PNR_DIR)/rc_calibration/extract.log

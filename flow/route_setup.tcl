@@ -98,7 +98,8 @@ proc report_vt_mix {} {
 # endpoints left, and the paths of fourteen levels of RVT and LVT logic. This
 # pass gives every logic cell on a path with less than the margin (ps) its
 # SLVT twin, which has the same footprint and pins, so nothing moves. Clock
-# cells, registers, clock gates and tie cells keep their Vt. It stops when
+# cells, registers and tie cells keep their Vt, and so do clock gates unless
+# the path ends at their enable. It stops when
 # no path is under the margin, nothing is left to swap, or the SLVT share
 # would pass SLVT_LIMIT less two points.
 proc swap_critical_to_slvt {margin rounds} {
@@ -124,12 +125,22 @@ proc swap_critical_to_slvt {margin rounds} {
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} continue
+        # By the STA object: findInst misses names with escaped brackets.
         set cell [get_cells -of_objects $pin]
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL"} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || $inst eq ""} continue
         set master [$inst getMaster]
         set name [$master getName]
         if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} continue
+        # A clock gate whose enable ends the path gets its SLVT twin too: the
+        # enable's setup falls from about 75 ps (R) to 45 ps at SS. In r15
+        # corr_ready reached the gates of u_assembly.g_entry[1] to [3], which
+        # are clocked about 200 ps ahead of the port registers, and the
+        # routed path missed by 17 ps with every logic cell on it in SLVT.
+        if {[string match {ICG*} $name] && [get_full_name $pin] eq "[get_full_name $cell]/ENA"} {
+          dict set candidates [$inst getName] [list $inst ${base}_ASAP7_75t_SL]
+          continue
+        }
         if {[$master isSequential] || [string match {ICG*} $name] || [string match {TIE*} $name]} continue
         set output_net NULL
         foreach iterm [$inst getITerms] {

@@ -102,9 +102,10 @@ if {$::env(SWAP_PASS) eq "find"} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
-      set name [get_full_name [get_cells -of_objects $pin]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] getName] eq [dict get $before $name]} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      set name [$inst getName]
+      if {[[$inst getMaster] getName] eq [dict get $before $name]} continue
       $inst swapMaster [$db findMaster [dict get $before $name]]
       incr reverted
     }

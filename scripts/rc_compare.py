@@ -81,20 +81,27 @@ for net in block.getNets():
     if wire is None:
         continue
     lengths = dict.fromkeys(LAYERS + CUTS, 0.0)
-    shapes = odb.dbWireShapeItr()
-    shape = odb.dbShape()
-    shapes.begin(wire)
-    while shapes.next(shape):
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            if via is not None:
-                cut = "V" + via.getBottomLayer().getName()[1:]
-                if cut in lengths:
-                    lengths[cut] += 1
-            continue
-        layer = shape.getTechLayer().getName()
-        if layer in lengths:
-            lengths[layer] += max(shape.getDX(), shape.getDY()) / dbu
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    last = None
+    while True:
+        code = decoder.next()
+        if code == odb.dbWireDecoder.END_DECODE:
+            break
+        if code in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE):
+            last = None
+        elif code in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if code == odb.dbWireDecoder.POINT else decoder.getPoint_ext()
+            layer = decoder.getLayer().getName()
+            if last is not None and layer in lengths:
+                lengths[layer] += (abs(point[0] - last[0]) + abs(point[1] - last[1])) / dbu
+            last = point
+        elif code in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getTechVia() if code == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            cut = "V" + via.getBottomLayer().getName()[1:]
+            if cut in lengths:
+                lengths[cut] += 1
     geometry[net.getName().replace("\\", "")] = lengths
 
 extracted = read_spef(extracted_path)
