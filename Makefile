@@ -74,6 +74,7 @@ include flow/pnr.mk
 include flow/route.mk
 include flow/checks.mk
 include flow/pictures.mk
+include flow/kit.mk
 
 # The placed database must have no unconstrained endpoint, no constraint that
 # matches nothing, no illegal macro and no unconnected supply.
@@ -116,9 +117,17 @@ ci:
 # the figures. The project's checks run even when sign-off fails.
 SIGNOFF_ARGS ?=
 
+# The frozen design is built and signed off first, then taken through the
+# kit update by ECO (flow/kit.mk), and the ECO is signed off under its own
+# configuration. Each sign-off run is followed by the project's checks.
+ECO_SIGNOFF_CONFIG ?= signoff/campion_mwpm_eco.toml
+
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) checks check-reset-fanout || status=1; exit $$status
+	  $(MAKE) checks check-reset-fanout || status=1; \
+	  $(MAKE) eco-all || status=1; \
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) eco-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff

@@ -158,7 +158,7 @@ Group                        Edge     Layer   Pins   Span (um) Pitch (um)
                              west
 ``ovf_*`` (second half)      Notch,   M5      105    39.9      0.384
                              south
-``corr_*``                   South,   M5      98     83.8      0.864
+``corr_*``                   South,   M5      98     88.5      0.912
                              west
                              half
 Clocks, resets, scan         South,   M5      38     23.1      0.624
@@ -168,7 +168,7 @@ Clocks, resets, scan         South,   M5      38     23.1      0.624
                              half
 ============================ ======== ======= ====== ========= ==========
 
-The south edge carries 256 pins on 233 um, and its densest group uses one M5
+The south edge carries 256 pins on 237.6 um, and its densest group uses one M5
 track in seven. The west edge is the tightest: its 210 problem pins must fit
 between the notch's height and the north bank row, 60 um at six tracks a pin.
 The overflow pins start at the inner corner, where the gather, dispatch and
@@ -185,7 +185,7 @@ pins on the M9 straps.
 Layer   Width (um)   Pitch (um)    Direction  Use
 ======= ============ ============= ========== ===================================
 M1, M2  0.018        0.54          Rows       Cell rails
-M5      0.12         2.7           Vertical   Straps over the rows
+M5      0.12         5.4           Vertical   Straps over the rows
 M6      0.288        2.7           Horizontal Straps
 M7      0.288        5.4           Vertical   Light straps
 M8      1.6          21.6          Horizontal Mesh

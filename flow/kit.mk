@@ -19,10 +19,27 @@ export KIT_SLEW_MARGIN   ?= 5
 export KIT_CAP_MARGIN    ?= 5
 export KIT_ROUTE_THREADS ?= $(ROUTE_THREADS)
 
-.PHONY: kit-update eco-kit kit-timing check-banned check-banned-frozen check-macros check-macros-bad
-.PHONY: pin-table check-pins check-pins-bad kit-checks
+.PHONY: kit-update eco-kit eco-views eco-all eco-checks kit-timing kit-net-cap check-banned check-banned-frozen
+.PHONY: check-macros check-macros-bad pin-table check-pins check-pins-bad kit-checks
 
 kit-checks: check-banned check-banned-frozen check-macros check-macros-bad check-pins check-pins-bad
+
+# The ECO database, its GDS, its timing under the update and its views
+eco-all: eco-kit eco-views kit-net-cap
+
+# The project's checks on the ECO database: banned cells, macros and pins
+# against the frozen database, the SLVT share, the scan shift of its
+# netlist and its clock trees with the SPEF of the updated rules.
+eco-checks: kit-checks
+	$(MAKE) check-slvt check-scan check-clock-final FINAL_ODB=$(ECO_DIR)/6_final.odb \
+	  FINAL_NETLIST=$(ECO_DIR)/6_final.v FINAL_SPEF=$(ECO_DIR)/6_final.spef CHECK_DIR=$(ECO_CHECK_DIR)
+
+# HAND-OFF VIEWS OF THE ECO
+# The same views as the frozen design's, from the ECO database and its SPEF
+# under the updated rules.
+ECO_VIEWS_DIR ?= $(ECO_DIR)/views
+eco-views: $(call view_files,$(ECO_VIEWS_DIR))
+$(eval $(call view_rules,$(ECO_DIR),$(ECO_VIEWS_DIR)))
 
 # KIT FILES
 # Banned cells, their replacements, the updated extraction rules, the layer
@@ -46,6 +63,15 @@ $(eval $(call content_stamp,kit_frozen,$(FROZEN_ODB) $(KIT_DIR)/rcx_patterns.rul
 $(ECO_DIR)/frozen.spef: $(BUILD)/stamps/kit_frozen
 	@mkdir -p $(ECO_DIR)
 	KIT_STEP=extract KIT_ODB=$(FROZEN_ODB) KIT_SPEF=$@ $(PNR_RUN) -log $(ECO_DIR)/frozen.log eco/kit_eco.tcl
+
+# One net on M2 to M4 and one on M5 to M7 of the frozen database, extracted
+# with the kit's rules and with the updated ones
+kit-net-cap: $(ECO_DIR)/reports/net_cap.txt
+
+$(ECO_DIR)/reports/net_cap.txt: $(FROZEN_ODB) $(ECO_DIR)/frozen.spef eco/net_cap_compare.py scripts/routed_nets.py
+	@mkdir -p $(@D)
+	$(PNR_PY) eco/net_cap_compare.py $(FROZEN_ODB) $(PNR_DIR)/6_final.spef $(ECO_DIR)/frozen.spef > $@.tmp; \
+	  status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
 
 # ECO
 $(eval $(call content_stamp,kit_eco,$(FROZEN_ODB) $(ECO_DIR)/frozen.spef $(KIT_FILES) eco/kit_eco.tcl \

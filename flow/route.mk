@@ -165,37 +165,42 @@ $(PNR_DIR)/6_final.gds: $(BUILD)/stamps/gds
 # The kit has one set of extraction rules, so the SPEF of each corner is the
 # same extraction under the corner's name.
 VIEW_CORNERS ?= SS TT FF
-views: $(foreach view,gds lef v,$(VIEWS_DIR)/$(DESIGN).$(view)) $(VIEWS_DIR)/$(DESIGN)_physical.v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-  $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
-  $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+# $(1) is the folder of the final database, $(2) the folder of its views.
+define view_rules
+$(2)/$(DESIGN).gds: $(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(PNR_DIR)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(foreach corner,$(VIEW_CORNERS),$(2)/$(DESIGN)_$(corner).spef): $(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(1)/6_final.spef $$@
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef): $(PNR_DIR)/6_final.odb
-	@mkdir -p $(@D)
-	cp $(PNR_DIR)/6_final.spef $@
+$(2)/$(DESIGN).lef $(2)/$(DESIGN).v $(2)/$(DESIGN)_physical.v &: \
+  $(1)/6_final.odb flow/views.tcl $(ROUTE_SETUP)
+	@mkdir -p $$(@D)
+	PNR_DIR=$(1) VIEWS_DIR=$(2) ROUTE_CORNERS=slow VIEW_STEP=abstract PNR_SDC=constraints/func.sdc \
+	  $(PNR_RUN) -log $(2)/abstract.log flow/views.tcl
 
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v &: \
-  $(PNR_DIR)/6_final.odb flow/views.tcl $(ROUTE_SETUP)
-	@mkdir -p $(@D)
-	VIEWS_DIR=$(VIEWS_DIR) ROUTE_CORNERS=slow VIEW_STEP=abstract PNR_SDC=constraints/func.sdc \
-	  $(PNR_RUN) -log $(VIEWS_DIR)/abstract.log flow/views.tcl
+$(2)/$(DESIGN)_%.sdc: $(1)/6_final.odb constraints/%.sdc flow/views.tcl $(ROUTE_SETUP)
+	@mkdir -p $$(@D)
+	PNR_DIR=$(1) VIEWS_DIR=$(2) ROUTE_CORNERS=slow VIEW_STEP=sdc VIEW_MODE=$$* PNR_SDC=constraints/$$*.sdc \
+	  $(PNR_RUN) -log $(2)/sdc_$$*.log flow/views.tcl
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(PNR_DIR)/6_final.odb constraints/%.sdc flow/views.tcl $(ROUTE_SETUP)
-	@mkdir -p $(@D)
-	VIEWS_DIR=$(VIEWS_DIR) ROUTE_CORNERS=slow VIEW_STEP=sdc VIEW_MODE=$* PNR_SDC=constraints/$*.sdc \
-	  $(PNR_RUN) -log $(VIEWS_DIR)/sdc_$*.log flow/views.tcl
+$(2)/model.sdc: constraints/func.sdc
+	@mkdir -p $$(@D)
+	sed '/set_driving_cell/d' $$< > $$@
 
-$(VIEWS_DIR)/model.sdc: constraints/func.sdc
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+$(2)/$(DESIGN)_%.lib: $(1)/6_final.odb $(2)/model.sdc flow/views.tcl $(ROUTE_SETUP)
+	PNR_DIR=$(1) VIEWS_DIR=$(2) ROUTE_CORNERS=$$* VIEW_STEP=liberty PNR_SDC=$(2)/model.sdc \
+	  $(PNR_RUN) -log $(2)/liberty_$$*.log flow/views.tcl
+endef
+view_files = $(foreach view,gds lef v,$(1)/$(DESIGN).$(view)) $(1)/$(DESIGN)_physical.v \
+  $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,func shift,$(1)/$(DESIGN)_$(mode).sdc) \
+  $(foreach corner,slow typical fast,$(1)/$(DESIGN)_$(corner).lib)
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/model.sdc flow/views.tcl $(ROUTE_SETUP)
-	VIEWS_DIR=$(VIEWS_DIR) ROUTE_CORNERS=$* VIEW_STEP=liberty PNR_SDC=$(VIEWS_DIR)/model.sdc \
-	  $(PNR_RUN) -log $(VIEWS_DIR)/liberty_$*.log flow/views.tcl
+views: $(call view_files,$(VIEWS_DIR))
+$(eval $(call view_rules,$(PNR_DIR),$(VIEWS_DIR)))
 
 # RC CALIBRATION
 # The estimate that repair sees before detailed routing, against extraction

@@ -102,6 +102,9 @@ proc report_vt_mix {} {
 # the path ends at their enable. It stops when
 # no path is under the margin, nothing is left to swap, or the SLVT share
 # would pass SLVT_LIMIT less two points.
+# Masters that a swap must never give, such as cells that a kit update bans
+set swap_excluded {}
+
 proc swap_critical_to_slvt {margin rounds} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -155,7 +158,7 @@ proc swap_critical_to_slvt {margin rounds} {
       if {$slvt >= $ceiling} break
       lassign $entry inst target
       set twin [$db findMaster $target]
-      if {$twin eq "NULL"} continue
+      if {$twin eq "NULL" || $target in $::swap_excluded} continue
       $inst swapMaster $twin
       incr changed
       incr slvt
@@ -167,6 +170,89 @@ proc swap_critical_to_slvt {margin rounds} {
     if {$changed == 0 || $slvt >= $ceiling} break
   }
   return $swapped
+}
+
+# POST-ROUTE SWAPS
+proc masters {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+  return $names
+}
+
+# Pins over the max slew limit at any corner, parsed from the checker's
+# report. A line that reads as a violation but does not parse stops the
+# stage.
+proc slew_violator_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      error "unparsed slew report line: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# The driver of each net with a pin over the limit gets its SLVT twin, where
+# it is a logic cell or a register (not a clock gate, tie or clock cell).
+# Registers are included because the flow never resizes a scan flop (SDF* is
+# dont_use), so its output net can only be buffered before routing: in r14
+# the output of u_gather.pair_leader[32] read 0.378 ns at SS after the
+# second route.
+proc swap_slew_drivers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped 0
+  set pins [slew_violator_pins]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} continue
+    if {[string match {ICG*} [$master getName]] || [string match {TIE*} [$master getName]]} continue
+    if {[[$driver getNet] getSigType] eq "CLOCK"} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL" || "${base}_ASAP7_75t_SL" in $::swap_excluded} continue
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts [format "SLEW SWAP %d pins over the limit, %d drivers swapped, %d pins over after" \
+          [llength $pins] $swapped [llength [slew_violator_pins]]]
+}
+
+# A faster cell can break hold on a short path through it: swaps on paths
+# that end under zero hold slack, or under the slack they had before when
+# that was negative, are taken back.
+proc revert_hold_swaps {before hold_before} {
+  set db [ord::get_db]
+  set floor [expr {min(0.0, $hold_before)}]
+  set reverted 0
+  foreach path [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui [expr {$floor * 1e-12}]] \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      set name [$inst getName]
+      if {[[$inst getMaster] getName] eq [dict get $before $name]} continue
+      $inst swapMaster [$db findMaster [dict get $before $name]]
+      incr reverted
+    }
+  }
+  puts "HOLD REVERTED $reverted"
+  return $reverted
 }
 
 proc elapsed {start} {

@@ -19,64 +19,6 @@ read_stage $build/9_reroute.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc masters {block} {
-  set names {}
-  foreach inst [$block getInsts] {
-    dict set names [$inst getName] [[$inst getMaster] getName]
-  }
-  return $names
-}
-
-# Pins over the max slew limit at any corner, parsed from the checker's
-# report. A line that reads as a violation but does not parse stops the
-# stage.
-proc slew_violator_pins {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {![string match *VIOLATED* $line]} continue
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      error "unparsed slew report line: $line"
-    }
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-
-# The driver of each net with a pin over the limit gets its SLVT twin, where
-# it is a logic cell or a register (not a clock gate, tie or clock cell).
-# Registers are included because the flow never resizes a scan flop (SDF* is
-# dont_use), so its output net can only be buffered before routing: in r14
-# the output of u_gather.pair_leader[32] read 0.378 ns at SS after the
-# second route.
-proc swap_slew_drivers {} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set swapped 0
-  set pins [slew_violator_pins]
-  foreach name $pins {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} continue
-    if {[string match {ICG*} [$master getName]] || [string match {TIE*} [$master getName]]} continue
-    if {[[$driver getNet] getSigType] eq "CLOCK"} continue
-    set twin [$db findMaster ${base}_ASAP7_75t_SL]
-    if {$twin eq "NULL"} continue
-    $inst swapMaster $twin
-    incr swapped
-  }
-  puts [format "SLEW SWAP %d pins over the limit, %d drivers swapped, %d pins over after" \
-          [llength $pins] $swapped [llength [slew_violator_pins]]]
-}
-
 if {$::env(SWAP_PASS) eq "find"} {
   load_rc
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -92,25 +34,7 @@ if {$::env(SWAP_PASS) eq "find"} {
   swap_critical_to_slvt $::env(SWAP_SETUP_MARGIN) 4
   swap_slew_drivers
 
-  # A faster cell can break hold on a short path through it: swaps on paths
-  # that end under zero hold slack, or under the slack they had before when
-  # that was negative, are taken back.
-  set floor [expr {min(0.0, $hold_before)}]
-  set reverted 0
-  foreach path [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui [expr {$floor * 1e-12}]] \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} continue
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$inst eq "NULL" || $inst eq ""} continue
-      set name [$inst getName]
-      if {[[$inst getMaster] getName] eq [dict get $before $name]} continue
-      $inst swapMaster [$db findMaster [dict get $before $name]]
-      incr reverted
-    }
-  }
-  puts "HOLD REVERTED $reverted"
+  revert_hold_swaps $before $hold_before
   report_corners swapped
   report_check_types -max_slew -max_capacitance -violators
 

@@ -21,6 +21,9 @@ except ImportError:
         print(f"check_floorplan: FAIL (exit status {result.returncode})")
     sys.exit(0 if result.returncode == 0 else 1)
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from routed_nets import wire_items  # noqa: E402
+
 problems = []
 
 
@@ -172,11 +175,8 @@ for net in block.getNets():
                 break
     wire = net.getWire()
     if wire is not None:
-        shapes = odb.dbWireShapeItr()
-        shape = odb.dbShape()
-        shapes.begin(wire)
-        while shapes.next(shape):
-            if overlaps((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), notch):
+        for kind, _, box in wire_items(wire):
+            if kind == "wire" and overlaps(box, notch):
                 fail(f"signal wire of {plain(net.getName())} in the notch")
                 break
 for bterm in block.getBTerms():
@@ -408,13 +408,9 @@ for bterm in block.getBTerms():
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shape = odb.dbShape()
-    shapes.begin(net.getWire())
-    while shapes.next(shape):
-        layer = shape.getTechLayer()
-        if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in allowed:
-            fail(f"signal wire of {plain(net.getName())} on {layer.getName()}")
+    for kind, layer, _ in wire_items(net.getWire()):
+        if kind == "wire" and layer not in allowed:
+            fail(f"signal wire of {plain(net.getName())} on {layer}")
             break
 
 verdict()

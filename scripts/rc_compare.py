@@ -1,54 +1,19 @@
 #!/usr/bin/env python3
 # Usage: openroad -python -exit scripts/rc_compare.py ROUTED.odb EXTRACTED.spef ESTIMATE.spef SETRC.tcl
+import os
 import re
 import sys
 
 import numpy
 import odb
 
-LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
-CUTS = ["V1", "V2", "V3", "V4", "V5", "V6"]
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from routed_nets import CUTS, LAYERS, read_spef, routed_lengths  # noqa: E402
 
 
 def fail(message):
     print(f"rc_compare: FAIL {message}")
     sys.exit(1)
-
-
-def read_spef(path):
-    """Total capacitance (fF) and summed resistance (ohm) of each net."""
-    names, nets = {}, {}
-    c_scale = r_scale = None
-    net, section = None, None
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            if not fields:
-                continue
-            key = fields[0]
-            if key == "*C_UNIT":
-                c_scale = float(fields[1]) * {"FF": 1.0, "PF": 1e3}[fields[2].upper()]
-            elif key == "*R_UNIT":
-                r_scale = float(fields[1]) * {"OHM": 1.0, "KOHM": 1e3}[fields[2].upper()]
-            elif key == "*NAME_MAP":
-                section = "map"
-            elif section == "map" and key.startswith("*") and key[1:].isdigit() and len(fields) == 2:
-                names[key] = fields[1]
-            elif key == "*D_NET":
-                net = names.get(fields[1], fields[1]).replace("\\", "")
-                nets[net] = [float(fields[2]) * c_scale, 0.0]
-                section = None
-            elif key in ("*CONN", "*CAP"):
-                section = key
-            elif key == "*RES":
-                section = "res"
-            elif key == "*END":
-                net, section = None, None
-            elif section == "res" and net is not None and len(fields) == 4:
-                nets[net][1] += float(fields[3]) * r_scale
-    if c_scale is None or r_scale is None or not nets:
-        fail(f"{path} has no units or no nets")
-    return nets
 
 
 def kit_rc(path):
@@ -70,42 +35,15 @@ routed_path, extracted_path, estimate_path, setrc_path = sys.argv[1:5]
 database = odb.dbDatabase.create()
 odb.read_db(database, routed_path)
 block = database.getChip().getBlock()
-dbu = block.getDbUnitsPerMicron()
 
 # ROUTED LENGTH AND VIAS BY LAYER
-geometry = {}
-for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND"):
-        continue
-    wire = net.getWire()
-    if wire is None:
-        continue
-    lengths = dict.fromkeys(LAYERS + CUTS, 0.0)
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    last = None
-    while True:
-        code = decoder.next()
-        if code == odb.dbWireDecoder.END_DECODE:
-            break
-        if code in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                    odb.dbWireDecoder.VWIRE):
-            last = None
-        elif code in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            point = decoder.getPoint() if code == odb.dbWireDecoder.POINT else decoder.getPoint_ext()
-            layer = decoder.getLayer().getName()
-            if last is not None and layer in lengths:
-                lengths[layer] += (abs(point[0] - last[0]) + abs(point[1] - last[1])) / dbu
-            last = point
-        elif code in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            via = decoder.getTechVia() if code == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
-            cut = "V" + via.getBottomLayer().getName()[1:]
-            if cut in lengths:
-                lengths[cut] += 1
-    geometry[net.getName().replace("\\", "")] = lengths
+geometry = routed_lengths(block)
 
-extracted = read_spef(extracted_path)
-estimate = read_spef(estimate_path)
+try:
+    extracted = read_spef(extracted_path)
+    estimate = read_spef(estimate_path)
+except (OSError, ValueError) as error:
+    fail(str(error))
 kit = kit_rc(setrc_path)
 common = sorted(set(geometry) & set(extracted) & set(estimate))
 if len(common) < 1000:
