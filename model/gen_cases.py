@@ -354,6 +354,28 @@ def directed_cases(table, boundary):
     case("tie across six defects", [(rnd, *TIE_CHECK) for rnd in range(6)],
          check=lambda r: len(tie_kind(r)[2]) > 1)
 
+    # crossbar and scheduler
+    # One pair's weight decides each matching. Nodes 5 and 8 pair when their
+    # weight is one lower, nodes 2 and 8 part when bit 1 of theirs is set, and
+    # nodes 7 and 8 part when given the last word read on bank 0.
+    def entry(r, a, b):
+        (check_a, round_a), (check_b, round_b) = r.defects[r.node_slot[a]], r.defects[r.node_slot[b]]
+        word = word_index(check_a, check_b)
+        offset = abs(round_a - round_b)
+        return word, offset, table[word] >> (4 * offset) & 15
+
+    case("nodes 5 and 8 on bank 7 at offset 8, odd weight",
+         to_coordinates([(55, 9), (42, 5), (39, 5), (49, 10), (55, 4), (18, 1), (53, 11), (48, 7), (57, 9),
+                         (49, 6)]),
+         check=lambda r: entry(r, 5, 8)[0] % BANKS == 7 and entry(r, 5, 8)[1] == 8 and entry(r, 5, 8)[2] & 1)
+    case("nodes 2 and 8 on bank 0, weight bit 1 clear",
+         to_coordinates([(25, 5), (43, 2), (22, 9), (58, 9), (0, 0), (44, 11), (44, 5), (37, 11), (19, 11),
+                         (38, 4)]),
+         check=lambda r: entry(r, 2, 8)[0] % BANKS == 0 and not entry(r, 2, 8)[2] & 2)
+    case("nodes 7 and 8 on row 0 of bank 0, bank 0 read again",
+         to_coordinates([(13, 6), (58, 3), (7, 0), (3, 0), (47, 2), (38, 10), (9, 9), (0, 8), (0, 9), (15, 5)]),
+         check=lambda r: entry(r, 7, 8)[0] == 0 and 120 in r.words)
+
     return cases
 
 
