@@ -376,6 +376,12 @@ def directed_cases(table, boundary):
          to_coordinates([(13, 6), (58, 3), (7, 0), (3, 0), (47, 2), (38, 10), (9, 9), (0, 8), (0, 9), (15, 5)]),
          check=lambda r: entry(r, 7, 8)[0] == 0 and 120 in r.words)
 
+    # table access
+    # 29 of the 45 words sit on bank 5, which reads for 29 cycles in a row. A
+    # table read of that bank waits in the core for as long.
+    case("29 words on bank 5", to_coordinates(list(zip([3, 11, 19, 20, 27, 35, 36, 43, 52, 59], range(10)))),
+         check=lambda r: r.bank_load == 29)
+
     return cases
 
 

@@ -1458,6 +1458,74 @@ module campion_mwpm_tb;
   endtask
 
   // RUN: AXI RESET
+  function automatic int busiest_bank(int index);
+    logic [207:0] problem = problems[index];
+    int used = int'(problem[196:192]);
+    int checks [16];
+    int per_bank [8];
+    bit counted [WORDS];
+    int bank = 0;
+    for (int w = 0; w < WORDS; w++)
+      counted[w] = 1'b0;
+    for (int b = 0; b < 8; b++)
+      per_bank[b] = 0;
+    for (int k = 0; k < used; k++)
+      checks[k] = check_index(problem[12*k+4 +: 4], problem[12*k +: 4], problem[202]);
+    for (int a = 0; a < used; a++)
+      for (int b = a + 1; b < used; b++) begin
+        int low = checks[a] < checks[b] ? checks[a] : checks[b];
+        int high = checks[a] < checks[b] ? checks[b] : checks[a];
+        int word = high * (high + 1) / 2 + low;
+        if (!counted[word])
+          per_bank[word % 8]++;
+        counted[word] = 1'b1;
+      end
+    for (int b = 1; b < 8; b++)
+      if (per_bank[b] > per_bank[bank])
+        bank = b;
+    return bank;
+  endfunction
+
+  // The problem keeps one bank reading for many cycles, so a table read of
+  // that bank still waits in the core when the AXI reset ends. The reset is
+  // held for the shortest time allowed, four AXI cycles. The ID read that
+  // follows the release must not take the cut read's answer.
+  task automatic cut_read_waiting_for_bank(input int index, input int delay);
+    int bank = busiest_bank(index);
+    int word = -1;
+    int accepted_before = accepted_total;
+    int handshakes;
+    foreach (loaded_words[i])
+      if (word < 0 && loaded_words[i] % 8 == bank)
+        word = loaded_words[i];
+    send_list.push_back(index);
+    while (accepted_total == accepted_before)
+      @(posedge clk);
+    repeat (delay) @(posedge clk);
+
+    handshakes = read_handshakes;
+    fork
+      begin
+        int lost_resp;
+        logic [31:0] lost_data;
+        axi_read(table_lo(word), lost_data, lost_resp);
+        if (lost_resp != LOST && lost_resp != OKAY)
+          fail($sformatf("read of bank %0d cut by the AXI reset answered %s", bank, response_name(lost_resp)));
+      end
+      begin
+        while (read_handshakes == handshakes)
+          @(posedge axi_clk);
+        axi_reset_pulse(4);
+      end
+    join
+
+    @(posedge axi_clk);
+    @(negedge clk);
+    last_axi_drive = $realtime;
+    expect_read(ID_ADDR, ID_VALUE, '1, $sformatf("ID after a read of bank %0d cut %0d cycles after acceptance", bank, delay));
+    wait_done(index, 2000);
+  endtask
+
   task automatic run_axi_reset();
     int first;
     int count;
@@ -1538,6 +1606,18 @@ module campion_mwpm_tb;
     prob_gap_pct = 0;
     corr_stall_pct = 0;
     ovf_stall_pct = 0;
+
+    // reset with a table read waiting for its bank
+    // The read is issued 12 cycles after the busiest problem of the set is
+    // accepted. Issued 8 to 16 cycles after, it still waits for the bank when
+    // the first access after the release arrives.
+    begin
+      int heavy = first;
+      for (int i = first; i < first + count; i++)
+        if (!expects[i][96] && load_of(i) > load_of(heavy))
+          heavy = i;
+      cut_read_waiting_for_bank(heavy, 12);
+    end
     finish_traffic("axi_reset");
   endtask
 
