@@ -269,18 +269,23 @@ Mutants
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic, and passes at 26 and 14 caught. CI runs the default draw. We ran it with
 ``signoff run signoff/campion_mwpm.toml --only mutants -j 2`` (with ``bench``
-added for commit d7c152c, and ``--seed 2`` for the other draw).
+added from commit d7c152c on, and ``--seed 2`` for the other draw).
 
-============ ========= ===================================== ======== ======== ======
-Draw         Commit    Output                                All      Control  Result
-============ ========= ===================================== ======== ======== ======
-default      77efe8c   a clean export of the commit          26 of 30 19 of 20 pass
-default      d7c152c   ``build/signoff/verif_mutants``       29 of 30 19 of 20 pass
-seed 2       d7c152c   ``build/signoff/verif_mutants_seed2`` 23 of 30 18 of 20 fail
-============ ========= ===================================== ======== ======== ======
+============ ========= ============================================ ======== ======== ======
+Draw         Commit    Output                                       All      Control  Result
+============ ========= ============================================ ======== ======== ======
+default      77efe8c   a clean export of the commit                 26 of 30 19 of 20 pass
+default      d7c152c   ``build/signoff/verif_mutants``              29 of 30 19 of 20 pass
+default      771ffba   ``build/signoff/verif_mutants_default``      29 of 30 19 of 20 pass
+seed 2       d7c152c   ``build/signoff/verif_mutants_seed2``        23 of 30 18 of 20 fail
+seed 2       e98874e   ``build/signoff/verif_mutants_seed2b``       25 of 30 19 of 20 fail
+seed 2       771ffba   ``build/signoff/verif_mutants_seed2c``       28 of 30 20 of 20 pass
+============ ========= ============================================ ======== ======== ======
 
-The seed 2 run used the bench, cases and RTL of commit d7c152c. It misses the
-bar of 26 over all modules.
+The bench, cases and RTL of commit e98874e are those of commit b002617, because
+the commits between them change only the flow. At commit 771ffba both draws pass.
+The default draw leaves survivors 9 and 106 as before, and the seed 2 draw leaves
+survivors 7 and 13. None of the four changes an output.
 
 Default draw
 ~~~~~~~~~~~~
@@ -342,25 +347,96 @@ begins with one.
 Seed 2
 ~~~~~~
 
-The draw with ``--seed 2`` was run once, on the bench of commit d7c152c.
-Its survivors are listed here and are not answered yet.
+The draw with ``--seed 2`` left nine survivors at commit d7c152c. Three are
+caught since commit b002617, three more since commit eef82e2 and one since
+commit 771ffba. The other two change no output.
 
-====== ==================== =================================================
-Mutant Module               Change
-====== ==================== =================================================
-1      ``gather_crossbar``  Bit 0 of one bank and offset term of pair 37
-                            stuck at 0
-4      ``gather_scheduler`` The issued term of ``served`` stuck at 1
-7      ``gather``           ``~write`` stuck at 1 in ``data_valid`` of bank 3
-8      ``axi_slave``        The B handshake term of ``response_taken`` stuck
-                            at 1
-13     ``record_fifo``      ``!record_empty`` stuck at 1 in ``pop``
-19     ``predecoder``       ``x[0] | y[0]`` stuck at 0 in ``degree_one_next``
-30     ``gather_crossbar``  Bit 1 of one bank and offset term of pair 22
-                            stuck at 1
-94     ``core_regs``        Next value of ``dropped`` stuck at 0 (control)
-101    ``predecoder``       ``removal[67]`` stuck at 0 in ``removed`` (control)
-====== ==================== =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 1
+     - ``gather_crossbar``: in pair 37 (nodes 5 and 8), bit 0 of the term
+       for bank 7 and offset 8 stuck at 0
+     - Caught by ``directed`` since commit eef82e2, case "nodes 5 and 8 on
+       bank 7 at offset 8, odd
+       weight". With their weight one lower, nodes 5 and 8 pair and the
+       winner changes
+   * - 4
+     - ``gather_scheduler``: in ``served`` of pair 42 (nodes 7 and 8), the
+       issued term of bank 0 stuck at 1, so the pair counts as read whenever
+       its row matches the issued row of its bank
+     - Caught by ``directed`` since commit eef82e2, case "nodes 7 and 8 on
+       row 0 of bank 0, bank 0 read again". The pair's word 0 sits in row 0, and the issued row of a
+       bank that reads nothing is 0, so the pair captures in every idle cycle
+       of bank 0. It ends with the weight of word 120, read after its own
+       word, and goes to the boundary
+   * - 7
+     - ``gather``: ``~write`` stuck at 1 in ``data_valid`` of bank 3
+     - No output can show it, see below
+   * - 8
+     - ``axi_slave``: the B handshake term of ``response_taken`` stuck at 1
+     - Caught by ``registers`` since commit b002617. The master holds
+       ``bready`` low for ten AXI cycles, and the mutant drops ``bvalid``
+       after one
+   * - 13
+     - ``record_fifo``: ``!record_empty`` stuck at 1 in ``pop``
+     - No output can show it, see below
+   * - 19
+     - ``predecoder``: ``x[0] | y[0]`` stuck at 0 in a degree count of
+       ``degree_one_next``
+     - Caught by ``directed`` since commit b002617, case "slot 1 between
+       slots 12 and 14, kept by step 1". Slot 12 is given partner 1 instead of
+       the boundary
+   * - 30
+     - ``gather_crossbar``: in pair 22 (nodes 2 and 8), bit 1 of the term
+       for bank 0 and offset 9 stuck at 1 where it enters the OR, which sets
+       bit 1 of the weight whenever the pair reads bank 0
+     - Caught by ``directed`` since commit eef82e2, case "nodes 2 and 8 on
+       bank 0, weight bit 1 clear". With their weight two higher, nodes 2 and 8 no longer pair
+   * - 94
+     - ``core_regs``: next value of ``dropped`` stuck at 0 (control)
+     - Caught by ``axi_reset`` since commit 771ffba, see below
+   * - 101
+     - ``predecoder``: ``removal[67]`` (slots 5 and 8) stuck at 0 in
+       ``removed`` (control)
+     - Caught by ``directed`` since commit b002617, case "step 1 pair in slots
+       5 and 8". The pair stays in the problem, which then leaves as overflow
+
+Mutant 94. ``dropped`` records that the AXI side let the request fall while the
+core performed the access, which only an AXI reset does. When the request is
+high again at the end of the access, it is already the next access, and the
+core must finish without ack. The mutant acknowledges instead, so the next
+access takes the answer of the cut one. The ``axi_reset`` run reaches this with
+the directed case "29 words on bank 5", whose gather reads bank 5 for 29 cycles
+in a row. A ``TABLE_LO`` read of a bank 5 word is issued 12 cycles after the
+problem is accepted and cut by an AXI reset of four AXI cycles, the shortest
+allowed. It is still waiting for the bank when the ID read presented at the
+release reaches the core. The mutant answered that ID read with the table word.
+The case also holds for a read issued 8 to 16 cycles after acceptance.
+
+Mutant 7. The mutant makes a table write to bank 3 also load the bank's read
+data register on the next edge and its late data register on the edge after.
+Each of the two registers is used on the edge right after a read loads it.
+The data register is used by the late register and, for a table read, by
+``table_rdata`` (at ``table_step_2``), and the late register by a crossbar
+capture (at ``served_step_3``). A later load therefore cannot replace a value
+before it is used. A load on the same edge as a read's own would need the write
+and the read in one cycle. That cannot happen, because a write is granted only
+in a cycle without a problem read of its bank (``table_grant``), and the table
+port performs one access at a time. The extra values are never used.
+
+Mutant 13. The gather pushes a record in the cycle in which the enumerator
+takes the set (both are ``set_valid`` and ``set_ready``), and ``set_valid`` is
+low while the FIFO is full. The enumerator marks the last issue cycle of each
+problem that it takes, the minimum tree raises ``result_valid`` once for that
+mark, and assembly pops one cycle later. Every pop therefore has a record that
+was pushed when its problem started, and the gather, the FIFO, the enumerator,
+the minimum tree and assembly share the core reset. ``record_empty`` is 0
+whenever ``record_pop`` is 1, so the guard never acts.
 
 Design review findings
 ----------------------
