@@ -117,15 +117,22 @@ ci:
 # the figures. The project's checks run even when sign-off fails.
 SIGNOFF_ARGS ?=
 
-# The frozen design is built and signed off first, then taken through the
-# kit update by ECO (flow/kit.mk), and the ECO is signed off under its own
-# configuration. Each sign-off run is followed by the project's checks.
+# The frozen design is built first. Its sign-off run and project checks then
+# run beside the kit-update ECO (flow/kit.mk), which starts from the frozen
+# database, and the ECO is signed off under its own configuration once it
+# is built. Both branches run to the end when one fails.
 ECO_SIGNOFF_CONFIG ?= signoff/campion_mwpm_eco.toml
+.PHONY: signoff-frozen signoff-eco
 
 signoff: all
+	$(MAKE) -k -j2 signoff-frozen signoff-eco
+
+signoff-frozen:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) checks check-reset-fanout || status=1; \
-	  $(MAKE) eco-all || status=1; \
+	  $(MAKE) checks check-reset-fanout || status=1; exit $$status
+
+signoff-eco:
+	$(MAKE) eco-all; status=$$?; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) eco-checks || status=1; exit $$status
 

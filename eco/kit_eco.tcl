@@ -167,10 +167,12 @@ puts "ECO AFTER SWAPS setup $setup_slack ps, hold $hold_slack ps, $electrical sl
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   remove_fillers
   repair_design -slew_margin $::env(KIT_SLEW_MARGIN) -cap_margin $::env(KIT_CAP_MARGIN)
-  if {$setup_slack < 0} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
     repair_timing -setup -setup_margin $::env(KIT_SETUP_MARGIN) -skip_last_gasp
   }
-  if {$hold_slack < 0} {
+  # Buffers on slow nets can take hold below zero on short paths through
+  # them, so hold is read again after the other repairs.
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
     repair_timing -hold -hold_margin $::env(KIT_HOLD_MARGIN)
   }
   report_corners repaired

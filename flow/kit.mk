@@ -17,7 +17,9 @@ export KIT_SETUP_MARGIN  ?= 5
 export KIT_HOLD_MARGIN   ?= 5
 export KIT_SLEW_MARGIN   ?= 5
 export KIT_CAP_MARGIN    ?= 5
-export KIT_ROUTE_THREADS ?= $(ROUTE_THREADS)
+# The ECO routes few nets, beside the frozen design's sign-off run, so it
+# takes fewer threads than detailed routing of the whole block.
+export KIT_ROUTE_THREADS ?= 6
 
 .PHONY: kit-update eco-kit eco-views eco-all eco-checks kit-timing kit-net-cap check-banned check-banned-frozen
 .PHONY: check-macros check-macros-bad pin-table check-pins check-pins-bad kit-checks
