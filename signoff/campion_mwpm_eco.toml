@@ -8,25 +8,24 @@ odb = "build/campion_mwpm_eco/6_final.odb"
 gds = "build/campion_mwpm_eco/6_final.gds"
 
 # KIT UPDATE
-# Extraction uses the updated rules, and the Liberty copies leave out the
-# banned cells, so a banned instance has no timing view.
+# Extraction uses the updated rules. The corners keep the kit's Liberty,
+# because the frozen start database holds banned cells, which the frozen
+# check must still read; eco/count_banned.py fails the ECO on any banned
+# instance (make check-banned).
 [[corner]]
 name = "SS"
 role = "slow"
 rcx = "build/campion_mwpm_eco/kit/rcx_patterns.rules"
-lib = ["build/campion_mwpm_eco/kit/lib/*_SS_*.lib.gz"]
 
 [[corner]]
 name = "TT"
 role = "typical"
 rcx = "build/campion_mwpm_eco/kit/rcx_patterns.rules"
-lib = ["build/campion_mwpm_eco/kit/lib/*_TT_*.lib.gz"]
 
 [[corner]]
 name = "FF"
 role = "fast"
 rcx = "build/campion_mwpm_eco/kit/rcx_patterns.rules"
-lib = ["build/campion_mwpm_eco/kit/lib/*_FF_*.lib.gz"]
 
 # FROZEN DESIGN
 [frozen]
