@@ -73,6 +73,11 @@ export REROUTE_CAP_MARGIN      ?= 20
 # route, and the drivers of nets over the slew limit, get their SLVT twin
 # (flow/vt_swap.tcl).
 export SWAP_SETUP_MARGIN   ?= 10
+# Clock pins over this slew at SS (ps) get an SLVT driver after the second
+# route. Sign-off limits clock-pin slew to 60 ps at TT, and in r16 one pin
+# read 60.07 ps there (82.1 ps at SS), at a leaf that drives two SRAM clock
+# pins of 25 fF each.
+export SWAP_CLOCK_SLEW     ?= 75
 # Logic cells on paths under this setup slack (ps) at global route get their
 # SLVT twin (flow/route_setup.tcl).
 export SLVT_SWAP_MARGIN    ?= 20
@@ -142,7 +147,7 @@ $(PNR_DIR)/9_reroute.odb: $(BUILD)/stamps/reroute
 # no wire changed: one session finds the swaps on extracted parasitics, a
 # second makes them on the routed database (flow/vt_swap.tcl says why).
 $(eval $(call content_stamp,swap,$(PNR_DIR)/9_reroute.odb flow/vt_swap.tcl $(ROUTE_SETUP),\
-  $(ROUTE_COMMON) $(SWAP_SETUP_MARGIN) $(SLVT_LIMIT)))
+  $(ROUTE_COMMON) $(SWAP_SETUP_MARGIN) $(SWAP_CLOCK_SLEW) $(SLVT_LIMIT)))
 $(PNR_DIR)/9_swap.odb: $(BUILD)/stamps/swap
 	SWAP_PASS=find $(PNR_RUN) -log $(PNR_DIR)/9_swap_find.log flow/vt_swap.tcl
 	SWAP_PASS=apply $(PNR_RUN) -log $(PNR_DIR)/9_swap.log flow/vt_swap.tcl

@@ -231,6 +231,40 @@ proc swap_slew_drivers {} {
           [llength $pins] $swapped [llength [slew_violator_pins]]]
 }
 
+# Clock buffers that drive a register or macro clock pin (CLK, clk) over the
+# limit (ps) at any corner get
+# their SLVT twin, which drives the same wires with a sharper edge. The limit
+# is set on the whole design for the report, so this runs after every other
+# slew check of the session.
+proc swap_clock_slew_drivers {limit} {
+  set db [ord::get_db]
+  set_max_transition [sta::time_sta_ui [expr {$limit * 1e-12}]] [current_design]
+  set drivers {}
+  set pins 0
+  foreach name [slew_violator_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "CLOCK" || [[$iterm getMTerm] getName] ni {CLK clk}} continue
+    incr pins
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
+  set swapped 0
+  dict for {name inst} $drivers {
+    if {![regexp {^(BUF\w+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} continue
+    set target ${base}_ASAP7_75t_SL
+    set twin [$db findMaster $target]
+    if {$twin eq "NULL" || $target in $::swap_excluded} continue
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts [format "CLOCK SLEW SWAP %d clock pins over %s ps, %d drivers, %d swapped" \
+          $pins $limit [dict size $drivers] $swapped]
+}
+
 # A faster cell can break hold on a short path through it: swaps on paths
 # that end under zero hold slack, or under the slack they had before when
 # that was negative, are taken back.

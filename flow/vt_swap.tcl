@@ -8,7 +8,8 @@ set start [clock seconds]
 # (an AND3x1 driving 12.7 fF), and 106 pins read slews above the SS limit.
 # Here logic cells on paths under SWAP_SETUP_MARGIN and the drivers of
 # nets over the slew limit get their SLVT twin. The twin has the same
-# footprint and pins, so no wire changes.
+# footprint and pins, so no wire changes. Clock buffers that drive a clock
+# pin over SWAP_CLOCK_SLEW get their twin last.
 #
 # Extraction drops the router's patches from the database in memory, so the
 # stage runs twice: SWAP_PASS=find extracts, times and writes the swaps to
@@ -37,6 +38,8 @@ if {$::env(SWAP_PASS) eq "find"} {
   revert_hold_swaps $before $hold_before
   report_corners swapped
   report_check_types -max_slew -max_capacitance -violators
+  swap_clock_slew_drivers $::env(SWAP_CLOCK_SLEW)
+  report_corners clock_swapped
 
   set count 0
   set handle [open $swap_file.tmp w]
