@@ -265,6 +265,46 @@ proc swap_clock_slew_drivers {limit} {
           $pins $limit [dict size $drivers] $swapped]
 }
 
+# Port registers within MARGIN (ps) of the port skew limit take their leaf
+# buffer one Vt slower (early registers) or faster (late ones), which keeps
+# every wire. A leaf is changed only when its other port registers have
+# 10 ps of room the other way, and an SLVT leaf that a slew swap gave is
+# never slowed. In r16 the second route left corr_data[74] 30.3 ps early
+# at SS against a limit of 30 ps.
+proc tune_port_leaves {margin} {
+  set db [ord::get_db]
+  set edge [expr {$::env(PORT_SKEW_LIMIT) - $margin}]
+  set leaves {}
+  dict for {pin entry} [port_register_offsets] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend leaves [[$driver getInst] getName] [lindex $entry 1]
+  }
+  set swapped 0
+  dict for {name offsets} $leaves {
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base vt]} continue
+    set target ""
+    if {$low < -$edge && $high < $edge - 10} {
+      set target [dict get {R "" L R SL ""} $vt]
+    } elseif {$high > $edge && $low > -$edge + 10} {
+      set target [dict get {R L L SL SL ""} $vt]
+    }
+    if {$target eq ""} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_$target]
+    if {$twin eq "NULL" || "${base}_ASAP7_75t_$target" in $::swap_excluded} continue
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts "PORT LEAVES SWAPPED $swapped"
+  report_port_registers
+}
+
 # A faster cell can break hold on a short path through it: swaps on paths
 # that end under zero hold slack, or under the slack they had before when
 # that was negative, are taken back.
