@@ -65,6 +65,16 @@ r14     clock tree   -11.8    -11.8    +3.7      n/a      n/a    20,865     ``12
 r14     global route -1.1     -1.1     -1.8      0        n/a    20,909     ``12-eco-route-r12-r13.rst``
 r14     detail route n/a      n/a      n/a       n/a      0      n/a        ``12-eco-route-r12-r13.rst``
 r14     final        +12.3    0        +6.5      n/a      0      21,414     ``12-eco-route-r12-r13.rst``
+r15     detail place -1.7     n/a      n/a       n/a      n/a    n/a        ``13-outline-calibration-r15-r16.rst``
+r15     clock tree   -23.1    n/a      +4.4      n/a      n/a    n/a        ``13-outline-calibration-r15-r16.rst``
+r15     global route -32.4    n/a      n/a       n/a      n/a    n/a        ``13-outline-calibration-r15-r16.rst``
+r15     detail route -3.7     n/a      -0.5      n/a      0      n/a        ``13-outline-calibration-r15-r16.rst``
+r16     detail place -1.7     -1.7     n/a       n/a      n/a    19,924     ``13-outline-calibration-r15-r16.rst``
+r16     clock tree   -30.0    -69.4    +2.8      n/a      n/a    20,893     ``13-outline-calibration-r15-r16.rst``
+r16     global route -1.3     -1.3     +3.4      0        n/a    20,917     ``13-outline-calibration-r15-r16.rst``
+r16     detail route +19.7    0        -0.6      n/a      0      20,917     ``13-outline-calibration-r15-r16.rst``
+r16     reroute      +0.6     0        +0.6      n/a      0      21,421     ``13-outline-calibration-r15-r16.rst``
+r16     swap         +17.9    0        +0.6      n/a      n/a    21,421     ``13-outline-calibration-r15-r16.rst``
 ======= ============ ======== ======== ========= ======== ====== ========== =======================================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -125,3 +135,12 @@ r14 is ``make signoff`` from a fresh clone of commit d673f31 (scan ports in
 the port-register balance), run once through without a stop; its clone
 moved to commit c87283c (documents, records and pending list only) before
 its sign-off run.
+
+r15 is ``make signoff`` from a fresh clone of commit 66cef68, the first run on
+the 237.6 um outline. It stopped in the reroute stage when its machine was
+shut down. Its detail route row is the routed database as extracted and
+timed with the SDC read after the SPEF, in a probe. r16 is ``make signoff``
+from a fresh clone of commit e98874e (calibrated layer RC). Its detail route
+row is the first route as the reroute stage extracted it, its reroute row
+the second route, and its swap row the post-route swap. The hold figures of
+r15 and r16 are at FF.
