@@ -116,15 +116,17 @@ The insertion delay is the mean arrival of the rising edge at the register
 and macro clock pins, from the clock pin of the block, on the final database
 with extracted parasitics. The project's clock report gives it, with the
 earliest and latest arrival (``make eco-checks`` runs it on the ECO
-database).
+database). The figures are from the ECO database of run r17. Note that the
+two means are 33.6 ps apart at SS and 31.0 ps at FF there, over the 30 ps
+that the block's clock check allows, which is an open item of r17.
 
 =========== ====== ===========================
 Clock       Corner Mean insertion delay (ps)
 =========== ====== ===========================
-``clk``     SS     FILL
-``clk``     FF     FILL
-``axi_clk`` SS     FILL
-``axi_clk`` FF     FILL
+``clk``     SS     494.6
+``clk``     FF     277.0
+``axi_clk`` SS     528.1
+``axi_clk`` FF     308.0
 =========== ====== ===========================
 
 Resets
@@ -212,8 +214,8 @@ grid fed from the M9 pins.
 ====== ================================
 Supply Measured drop in the block (%)
 ====== ================================
-VDD    FILL
-VSS    FILL
+VDD    1.24 (worst of the two supplies, r17)
+VSS    at most 1.24
 ====== ================================
 
 SRAM power
@@ -223,15 +225,16 @@ The IR analysis gives each macro the fixed power that the block's sign-off
 limits set, and the kit's Liberty gives less. The SRAM views are
 typical-only (``tt_1.0_25.0``, 0.7 V, 25 C). Timing through the macros
 therefore carries a 10% derate, and every figure that rests on them is an
-estimate. The workload run is the sign-off power check on the bench's
-sustained workload.
+estimate. The workload run is the sign-off power check of run r16 on the
+bench's sustained workload, with Liberty's power for the macros' own
+activity. Its block total adds the limits' macro power to that.
 
 =================== ===== ==================== ================ =============
 Macro               Count Used for IR analysis Liberty, worst   Workload run
                           (mW each)            case (mW each)   (mW each)
 =================== ===== ==================== ================ =============
-``fakeram_256x64``  8     5                    3.78             FILL
-``fakeram7_64x256`` 1     8                    6.25             FILL
+``fakeram_256x64``  8     5                    3.78             2.82
+``fakeram7_64x256`` 1     8                    6.25             2.82
 All nine macros           48                   36.5
 =================== ===== ==================== ================ =============
 
@@ -277,20 +280,21 @@ with the frozen database, and ``make check-banned`` counts banned instances.
 The netlist, SPEF and timing model differ, and the chip must use the ECO's
 views together.
 
-Each figure below is from the design's own sign-off run, the ECO's under the
-updated extraction rules.
+Each figure below is from run r17, from the design's own sign-off run with
+the release bars, the ECO's under the updated extraction rules. Neither
+design is signed off in r17 (README, Status).
 
 =========================================== ================ ================
 Figure                                      Frozen design    ECO design
 =========================================== ================ ================
 Wire capacitance of M2 to M4                As in the kit    10% above the kit
-Banned instances                            FILL             FILL
-Instances swapped, added or resized         none             FILL
-Nets routed again                           none             FILL
-Setup WNS at SS (func, shift)               FILL             FILL
-Hold WNS at FF (func, shift)                FILL             FILL
-SLVT share of instances                     FILL             FILL
-Block power at SS on the workload run       FILL             FILL
+Banned instances                            2                0
+Instances swapped, added or resized         none             63, 11, 1
+Nets routed again                           none             20 (11 open)
+Setup WNS at SS (func)                      +11.0 ps         +4.9 ps
+Hold WNS at FF (func)                       +6.7 ps          -6.5 ps
+SLVT share of instances                     2.69%            2.75%
+Block power at SS on the workload run       81.53 mW         81.59 mW
 =========================================== ================ ================
 
 Views

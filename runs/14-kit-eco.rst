@@ -114,4 +114,10 @@ Every other check that ran passed. The frozen miss is the configuration's
 0.45 ps worse under the update, and the frozen flow's post-route swap now
 removes it (run record of r15 and r16).
 
-RELEASE_SECTION
+Release run
+-----------
+
+The ECO of the release run r17 swapped 63 cells, replaced the 2 banned
+hold buffers, added 11 slew buffers on two AXI inputs, routed 20 nets
+again, and left 11 of them open and hold at FF at -6.5 ps. Its figures and
+sign-off are in the release record (run r17).

@@ -75,6 +75,14 @@ r16     global route -1.3     -1.3     +3.4      0        n/a    20,917     ``13
 r16     detail route +19.7    0        -0.6      n/a      0      20,917     ``13-outline-calibration-r15-r16.rst``
 r16     reroute      +0.6     0        +0.6      n/a      0      21,421     ``13-outline-calibration-r15-r16.rst``
 r16     swap         +17.9    0        +0.6      n/a      n/a    21,421     ``13-outline-calibration-r15-r16.rst``
+r17     detail place -1.7     -1.7     n/a       n/a      n/a    19,924     ``15-release-r17.rst``
+r17     clock tree   -30.0    -69.4    +2.8      n/a      n/a    20,893     ``15-release-r17.rst``
+r17     global route -3.2     -3.2     +1.5      0        n/a    n/a        ``15-release-r17.rst``
+r17     detail route +6.3     0        -2.1      n/a      0      n/a        ``15-release-r17.rst``
+r17     reroute      -8.3     -8.3     +5.4      n/a      0      21,430     ``15-release-r17.rst``
+r17     swap         +11.0    0        +6.7      n/a      n/a    21,430     ``15-release-r17.rst``
+r17     final        +11.0    0        +6.7      n/a      0      21,431     ``15-release-r17.rst``
+r17     ECO final    +4.9     0        -6.5      n/a      11     n/a        ``15-release-r17.rst``
 ======= ============ ======== ======== ========= ======== ====== ========== =======================================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -144,3 +152,9 @@ from a fresh clone of commit e98874e (calibrated layer RC). Its detail route
 row is the first route as the reroute stage extracted it, its reroute row
 the second route, and its swap row the post-route swap. The hold figures of
 r15 and r16 are at FF.
+
+r17 is ``make signoff SIGNOFF_ARGS="--release --record"`` from a fresh clone
+of commit cfccf92, the release run. Its rows follow r16's definitions. Its
+final rows are the by-hand ``signoff run --release`` of the frozen design and
+of the ECO on r17's databases, since both sign-off runs inside ``make``
+stopped with a sign-off error.

@@ -7,92 +7,118 @@ left (at most ten nodes) by trying all 945 matchings, 105 in each cycle.
 Problems that keep more than ten nodes leave unchanged on the overflow port
 for the greedy decoder. Weights come from eight 256x64 SRAM banks, problems
 wait in one 64x256 SRAM queue, and configuration uses AXI4-Lite. The block is
-closed flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on an L-shaped outline.
+closed flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on an L-shaped outline of
+237.6 um, and a late kit update is applied to it by ECO.
 
-![Routed block](doc/layout.png)
+<img src="doc/layout.png" alt="Routed block" width="360">
 
-The routed and filled block of run r14: weight banks in mirrored pairs on
-the north and east outer edges, the queue in the west leg, the M8 and M9
-straps, and the notch (shaded) left to the greedy decoder. Both pictures are
-generated from the final database of r14, `doc/layout.png` by `make
-layout-picture-final` and `doc/congestion.png` (routed track usage per
-gcell) by `make congestion-map`.
+The routed and filled frozen design of run r17: weight banks in mirrored
+pairs on the north and east outer edges, the queue in the west leg, the M8
+and M9 straps, and the notch (shaded) left to the greedy decoder.
+`doc/layout.png` (`make layout-picture-final`) and `doc/congestion.png`
+(routed track usage per gcell, `make congestion-map`) are generated from the
+final database of r17.
 
-**Status.** The design is not signed off. The RTL is frozen at commit
-b531e59. Run r14 is `make signoff` from a fresh clone of commit d673f31
-with an empty build folder, run through once without a stop; before its
-sign-off run the clone moved to commit c87283c, which changes only
-documents, records and the pending list. It synthesized, placed, built the
-clock trees, routed the block to zero markers, repaired it in the ECO stage
-and routed it again to zero markers, gave SLVT twins to the paths and slews
-that the second route left short, streamed the GDS, wrote the hand-off
-views, ran `signoff run` in full in both modes at SS, TT and FF on
-extracted parasitics, and ran the project's checks. The verdict is
-`SIGNOFF OPEN`: 26 checks pass and one stays open, electrical, in
-`signoff/pending` with its figure (`runs/12-eco-route-r12-r13.rst`, which
-also records runs r12 and r13).
+## Status
 
-Closed in r12 to r14:
+**Not signed off, and release 1.0 is not given.** The frozen RTL (commit
+b531e59) and the flow of commit cfccf92 were run once from a fresh clone
+with an empty build folder as the release run r17 (`runs/15-release-r17.rst`).
+`make signoff SIGNOFF_ARGS="--release --record"` cannot sign off, because
+the sign-off command refuses the release bars and `--record` together
+(`SIGNOFF ERROR: CI and releases compare figures with the record`), so both
+sign-off runs of r17 stopped at once. The release bars were then applied by
+hand to r17's databases with `signoff run ... --release`, outside
+`make`. Their verdicts:
 
-- Routing in the sign-off check: 0 opens, shorts and rule violations (r11:
-  43,412 markers, from the patches that extraction dropped). The ECO stage
-  routes the whole block again after its repair and keeps the patches.
-- DRC: no judged marker on the sampled windows (r11: 36,002, mostly M2
-  enclosure at stacked via pads without patches).
-- LVS: no short, no open, no database shape missing from the GDS (r11: six
-  M2 stubs).
-- Slack: setup +12.3 ps at SS, hold +6.5 ps at FF, in func and in shift
-  (r11: -38.3 ps and -6.1 ps). Hold at FF in `shift` passes with the flow's
-  SDC leaving `scan_en` free, and the scan shift passes, so review finding
-  R5 is closed.
-- Clocks: port skew 24.2 ps at SS (limit 50) with the scan ports balanced
-  too (r13: 48.9 ps on the first flop of a scan chain), clock slew 41.4 ps
-  at TT (limit 60); the project's clock check, which now counts the scan
-  ports, passes on the final database with its SPEF.
-- Static IR drop: 1.43% on VDD and 0.94% on VSS (limit 3%).
-- Goals, power, register names and the scan shift through all 16 chains of
-  the final netlist.
-- Review finding R10: on r14's routed block no gcell in the four bank
-  channels reaches 100% of its tracks (worst 97.3% at the opening of the
-  channel between banks 6 and 7, 91.4% between banks 4 and 5); the largest
-  region of high usage is the crossbar west of banks 4 to 7, and 486 gcells
-  outside the macros are at 100% (`doc/congestion.png`).
+- Frozen design: `SIGNOFF FAIL campion_mwpm (not signed off): 25 passed;
+  failed: clocks, electrical, record`. Slack, DRC, LVS, routing, IR, power
+  and goals pass.
+- ECO design: `SIGNOFF FAIL campion_mwpm_eco (not signed off): 23 passed;
+  failed: routing, lvs, parasitics, slack, clocks, record`. The frozen
+  check, electrical, DRC, IR, power and goals pass.
 
-Open:
+Closed since r14, each shown by run r16 (commit e98874e) or r17:
 
-- Electrical: 3 pins over the slew limit at SS (worst 0.404 ns, limit
-  0.32 ns), none at TT or FF. One is a register output, which the
-  post-route swap leaves at its Vt.
+- The outline is the 237.6 um square, the 4.32 um step nearest 46% for the
+  frozen netlist (46.1%), and the floorplan check fails on the old 233.28 um
+  outline (`runs/13-outline-calibration-r15-r16.rst`).
+- The estimate that repair sees before detailed routing is calibrated per
+  layer against extraction. r16's first route read +19.7 ps against -1.3 ps
+  estimated (r15: -3.7 against -32.4). The remaining gap is wire length on
+  single nets, which no layer factor removes.
+- r14's three slew pins are gone (r16: no pin over the limit at any corner).
+- Hold at FF and port skew are positive and within limits in r16 (+0.6 ps,
+  port skew 28.7 ps against 50).
+- Latency is measured at its worst: 50 cycles for eight problems that need
+  three predecoder rounds (limit 50).
+- Mutants: the default draw catches 29 of 30 and 19 of 20, the `--seed 2`
+  draw 28 of 30 and 20 of 20; the four survivors are answered in
+  `doc/verification.rst`.
+- Placement repeats to the byte at the same thread count up to the
+  clock-tree repair stage. That stage gave two delay buffers other sites in
+  r16 and r17 with identical logs, and the cause is not found.
+- The kit update runs by script (`make kit-update`), and its ECO on the
+  frozen database keeps macros and all 676 pins exactly as frozen, with no
+  banned instance left (`runs/14-kit-eco.rst`).
+- CI passes on a fresh clone with an empty HOME in 11 minutes (664 s at
+  commit cfccf92).
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- Electrical (frozen, r17): the AXI write-data inputs `s_axi_wdata[21]` and
+  `[22]` reach 0.358 ns of slew at SS (limit 0.32 ns), because their input
+  buffers are placed 167 um of wire from the pins. In r16 they did not show.
+- Clock-pin slew (both designs, r17): 64.4 ps at TT on
+  `u_gather.served_step_1[39]` (limit 60 ps). The post-route swap of port
+  leaves, added after r16, slows clock buffers without checking clock-pin
+  slew or tree balance.
+- Tree balance (project clock check, both designs, r17): `axi_clk` 35.0 ps
+  from `clk` at SS (limit 30 ps), from the same swap.
+- ECO: the incremental route left 11 of the 20 nets that it had to route
+  open (LVS and parasitics fail), and the ECO's slew buffers on the two AXI
+  inputs took hold at FF to -6.5 ps (`s_axi_wdata[21]` to
+  `access_wdata[21]`).
+- `make signoff SIGNOFF_ARGS="--release --record"` cannot pass, since the
+  release bars and `--record` are refused together. A release run must use
+  `SIGNOFF_ARGS=--release` alone.
+
+Release 1.0 therefore stands open at commit cfccf92 with these items. The
+frozen design of r16 (commit e98874e) came nearest to sign-off: it failed
+only clock-pin slew, by 0.07 ps, apart from two pending rows that had
+nothing left to fail.
+
 
 ## Targets
 
-Each figure names its run in `runs/index.rst`. All runs build commit b531e59
-(the frozen RTL). Run r14 used the flow of commit d673f31, and its sign-off
-run and the project's checks read its final database. Runs r12 and r13
-used the flows of commits 4c6c9a0 and 0222bd3, r11 that of commit d8e6a8b,
-r4 and r4c that of commit 8cb59f8. The bench, coverage and mutant figures
-were repeated by the sign-off run of r14 and by CI (`.ci/run` with an empty
-HOME on a fresh clone), which passed on commits 2f5c4f9 and ee9742b; later
-commits change only documents and records.
+Figures of the frozen design are from run r17 unless the source says
+otherwise, and those of the ECO design from the same run's ECO under the
+updated extraction rules. r17 is `make signoff SIGNOFF_ARGS="--release
+--record"` in a fresh clone of commit cfccf92 with an empty build folder
+(`runs/15-release.rst`). Figures that rest on the SRAM macros'
+typical-only Liberty are estimates.
 
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS with 5% OCV | +12.3 ps at SS on extracted wires, +148.3 ps at TT, +204.7 ps at FF; -52.7 ps after the ECO stage's second route, before the post-route swap; -1.1 ps at global route after repair; -11.8 ps after the clock trees; +0.5 ps at placement (ideal clocks) | r14 sign-off run, r14 |
-| AXI clock | 500 MHz, divide-by-two of `clk` | timed with the core clock; `axi_clk` mean insertion 3.6 ps from the core tree's at SS on the final database (491.5 ps against 495.1 ps), 10.3 ps at FF | r14, clock check |
-| Scan shift | 100 MHz | all 16 chains (10,466 flops) shift through the final netlist; shift setup +3.6 ns at SS; shift hold +6.5 ps at FF | r14 sign-off run, scan shift simulation |
-| Port budgets | 450 ps `prob_*`, 350 ps `ovf_*`, 500 ps `corr_*`, 1.1 ns `s_axi_*` | port registers, scan ports included: 0 of 822 outside 30 ps of the mean on the final database (worst +24.2 ps); sign-off port skew 24.2 ps at SS (limit 50) | r14, sign-off run |
-| Hold | SS and FF | +20.3 ps at SS, +6.5 ps at FF on extracted wires | r14 sign-off run |
-| SLVT share | at most 28% of instances | 2.10% | r14, SLVT check |
-| Starting utilization | 46% | 47.9% for the frozen RTL on the outline derived from the first synthesis; 51.2% placed | r4, r6 |
-| Static IR drop | 3% on VDD and VSS | 1.43% on VDD (8.98 mV at bank 3), 0.94% on VSS, with ideal supplies at the M9 pins | r14 sign-off run |
-| Power | from the workload | 81.37 mW at SS on the workload run, 73.39 mW of it in the macros (glitches left out, macro power as far as Liberty and the limits state it) | r14 sign-off run |
-| Latency | 50 cycles without bank conflicts | 44 cycles in the bench; 50 computed for a problem after three predecoder rounds | r14 sign-off run (`goals`) |
-| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | r14 sign-off run (`goals`) |
-| Cells | 88,000 planned after the first synthesis (ceiling 100,000) | 88,862 synthesized | r14 sign-off run |
-| Coverage | 90% of lines and branches | passes (`coverage`) | r14 sign-off run, CI |
-| Mutants | 26 of 30, 14 of 20 in control | passes (`mutants`) | r14 sign-off run, CI |
-
-Figures that rest on the SRAM macros' typical-only Liberty are estimates.
+| Target | Limit | Frozen design | ECO design | Source |
+| --- | --- | --- | --- | --- |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +11.0 ps, TT +144.4 ps, FF +200.0 ps | setup SS +4.9 ps, TT +138.1 ps, FF +195.2 ps | r17 sign-off runs |
+| Hold | every corner | func SS +16.9 ps, TT +14.7 ps, FF +6.7 ps | func SS +6.2 ps, TT -1.7 ps, FF -6.5 ps | r17 sign-off runs |
+| Scan shift | 100 MHz | setup +3.56 ns at SS, hold +6.7 ps at FF; all 16 chains shift through the final netlist | setup +3.55 ns at SS, hold -6.5 ps at FF; all 16 chains shift | r17 sign-off runs, scan shift simulation |
+| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 25.1 ps | 25.6 ps | r17 sign-off runs, clock check |
+| Clock-pin slew | 60 ps at TT | 64.4 ps | 64.9 ps | r17 sign-off runs |
+| AXI clock | 500 MHz, divide-by-two of `clk` | mean insertion 493.8 ps against 458.6 ps for `clk` at SS | 497.2 ps against 463.4 ps | r17 sign-off runs |
+| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r17 sign-off runs (`goals`) |
+| Static IR drop | 3% | 1.24% (7.79 mV) | 1.24% (7.84 mV) | r17 sign-off runs |
+| Power | from the workload | 81.53 mW at SS, 73.39 mW in the macros | 81.59 mW, 73.39 mW | r17 sign-off runs |
+| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r17 sign-off runs (`bench`, `goals`) |
+| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r17 sign-off runs |
+| DRC, LVS, routing | none | 0 judged DRC markers, 0 router markers | 0, 0 | r17 sign-off runs |
+| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,004 placed | 103,015 placed | r17 sign-off runs |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r17 sign-off runs, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r17 sign-off runs, CI |
+| Banned instances | none after the kit update | 2 (HB4xp67 SLVT) | 0 | r17, `make eco-checks` |
+| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r17, `make eco-checks` |
+| SLVT share | at most 28% of instances | 2.69% | 2.75% | r17, SLVT check |
+| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r17, floorplan check |
 
 ## Tools
 
@@ -104,6 +130,7 @@ into the repository.
 - Yosys with the built-in `read_slang` front end
 - OpenROAD and OpenSTA (`openroad`, `sta`)
 - Verilator, for the testbench
+- KLayout and its Python module (`$PYTHON_EXE`), for the GDS stream and the pictures
 - the `signoff` command, which judges every result (`signoff help`)
 
 `.ci/run` installs the Debian packages that the build needs and checks that
@@ -119,11 +146,15 @@ the others are present.
 | `make test` | `signoff run signoff/campion_mwpm.toml --only lock,design,bench` |
 | `make check-reset-fanout` | The asynchronous reset outputs reach only their synchronous copies and the port gates |
 | `make ci` | Everything CI runs (see below) |
-| `make place`, `cts`, `grt`, `drt`, `eco`, `swap`, `final`, `gds` | The flow up to that stage |
-| `make views` | Abstract LEF, netlist, SDC, SPEF, GDS and a Liberty view for each corner, one corner a session |
-| `make checks` | The project's own checks on the final database: four-state reset run, SLVT share, scan shift through all 16 chains, clock skew and insertion, utilization on the L |
+| `make place`, `cts`, `grt`, `drt`, `reroute`, `swap`, `final`, `gds` | The flow up to that stage; `reroute` is the post-route repair stage, which routes the whole block again |
+| `make views` | Abstract LEF, netlists with and without physical cells, SDC per mode, SPEF per corner, GDS and a Liberty view for each corner, one corner a session |
+| `make checks` | The project's own checks on the final database: four-state reset run, SLVT share, scan shift through all 16 chains, clock skew and insertion, floorplan and starting utilization on the L |
+| `make rc-calibration` | Estimate before detailed routing against extraction after it, fitted per layer and via (`scripts/rc_compare.py`) |
 | `make congestion-map`, `make layout-picture-final` | `doc/congestion.png` and `doc/layout.png` from the final database |
-| `make signoff` | The whole flow, a full sign-off run and the project's own checks (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make kit-update` | Reads the installed kit and writes the kit update into `build/campion_mwpm_eco/kit`: banned cells, replacements, extraction rules and layer RC with M2 to M4 capacitance raised by 10% |
+| `make eco-all` | The kit-update ECO on the frozen database (`make eco-kit`), its GDS, its timing before and after under the update (`kit-timing`), one net compared under both rules (`kit-net-cap`), and its hand-off views (`eco-views`) |
+| `make eco-checks` | Banned instances, macros and pin table against the frozen database, each with its failing case, and the SLVT, scan and clock checks on the ECO database |
+| `make signoff` | The whole flow, then the frozen design's sign-off run and checks beside the ECO, then the ECO's sign-off run and checks (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 
 Every stage reruns when the content of its inputs changes, not their dates, so
 a fresh checkout rebuilds only what differs. Each route stage also reruns when
