@@ -114,8 +114,14 @@ ci:
 	$(MAKE) check-reset-fanout check-placed check-placed-bad early check-floorplan check-floorplan-bad check-floorplan-outline-bad
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the figures. The project's checks run even when sign-off fails.
+# the figures; SIGNOFF_ARGS=--release applies the release bars, which
+# compare the figures with that record. The sign-off command refuses the
+# two together (run r17), so a release is recorded by a run of its own
+# first. The project's checks run even when sign-off fails.
 SIGNOFF_ARGS ?=
+ifneq ($(and $(filter --release,$(SIGNOFF_ARGS)),$(filter --record,$(SIGNOFF_ARGS))),)
+$(error SIGNOFF_ARGS: --release and --record are refused together; record in a run of its own first)
+endif
 
 # The frozen design is built first. Its sign-off run and project checks then
 # run beside the kit-update ECO (flow/kit.mk), which starts from the frozen

@@ -50,6 +50,17 @@ proc footprint {inst} {
   return [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
 }
 
+# Signal nets that join two or more pins and have no wire.
+proc unrouted_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+  }
+  return $open
+}
+
 proc instance_places {block} {
   set places {}
   foreach inst [$block getInsts] {
@@ -164,15 +175,29 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO AFTER SWAPS setup $setup_slack ps, hold $hold_slack ps, $electrical slew and capacitance misses"
+# The incremental router is started ahead of any change, so that it learns
+# of every net that repair creates: started after repair in run r17, it
+# gave the 11 new nets of the slew buffers no guide, and detailed routing
+# left them open.
+set repaired 0
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+  set repaired 1
   remove_fillers
+  set_layer_adjustments
+  global_route -start_incremental
+  # Slew and setup repair buffer with ordinary buffers. The HB delay cells
+  # serve hold repair alone: in r17 the ECO buffered a long input wire with
+  # HB1xp67 cells, and the path read -6.5 ps of hold at FF once routed.
+  set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
   repair_design -slew_margin $::env(KIT_SLEW_MARGIN) -cap_margin $::env(KIT_CAP_MARGIN)
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
     repair_timing -setup -setup_margin $::env(KIT_SETUP_MARGIN) -skip_last_gasp
   }
+  set_repair_cells
+  set_dont_use $banned
   # Buffers on slow nets can take hold below zero on short paths through
-  # them, so hold is read again after the other repairs.
-  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  # them, so hold is read again after the other repairs, with the margin.
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(KIT_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(KIT_HOLD_MARGIN)
   }
   report_corners repaired
@@ -239,8 +264,6 @@ puts "CELLS ADDED $added, REMOVED $removed, RESIZED $resized, VT SWAPPED $swappe
 # each changed net has one pin disconnected and connected again once it is
 # started, and its wires are then removed.
 if {[llength $changed]} {
-  set_layer_adjustments
-  global_route -start_incremental
   set rerouted 0
   foreach name $changed {
     set net [$block findNet $name]
@@ -259,10 +282,25 @@ if {[llength $changed]} {
   set_thread_count $::env(KIT_ROUTE_THREADS)
   detailed_route -output_drc $eco/reports/drc.rpt \
     -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+  # A net left without wire is routed again from a full global route of the
+  # block; one still open after that stops the stage.
+  set open [unrouted_nets $block]
+  puts "NETS OPEN AFTER ROUTING [llength $open]"
+  if {[llength $open]} {
+    puts "NETS OPEN: [join [lrange $open 0 19] { }]"
+    global_route -congestion_report_file $eco/reports/congestion_full.rpt -allow_congestion
+    detailed_route -output_drc $eco/reports/drc_full.rpt \
+      -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+    set open [unrouted_nets $block]
+    puts "NETS OPEN AFTER FULL ROUTING [llength $open]"
+    if {[llength $open]} { error "[llength $open] nets have no wire: [join [lrange $open 0 19] { }]" }
+  }
   check_antennas -report_file $eco/reports/antennas.rpt
   filler_placement $::env(FILL_CELLS)
   connect_supplies
   check_placement
+} elseif {$repaired} {
+  global_route -end_incremental -allow_congestion
 }
 puts "NETS REROUTED [llength $changed]"
 

@@ -57,6 +57,11 @@ proc register_leaves {root_name} {
   return $leaves
 }
 
+# A leaf takes one SRAM at most: in runs r16 and r17 banks 4 and 5 shared
+# clknet_leaf_189_clk_regs, whose BUFx12 then drove two clock pins of 25 fF
+# besides its registers, and u_gather.served_step_1[39] on it read 60.1 and
+# 64.4 ps of clock-pin slew at TT against the 60 ps limit.
+set sram_leaves {}
 foreach {name old_net} $sram_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -64,6 +69,7 @@ foreach {name old_net} $sram_clocks {
   set best ""
   set best_distance 1e12
   foreach net [register_leaves $old_net] {
+    if {[dict exists $sram_leaves [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found dx dy
@@ -73,7 +79,9 @@ foreach {name old_net} $sram_clocks {
       set best_distance $distance
     }
   }
+  if {$best eq ""} { error "no free register leaf for the clock pin of $name" }
   $pin connect $best
+  dict set sram_leaves [$best getName] $name
   puts [format "SRAM %s on %s, %.1f um from its driver" $name [$best getName] \
           [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }

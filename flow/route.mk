@@ -81,6 +81,9 @@ export SWAP_CLOCK_SLEW     ?= 75
 # Port registers within this margin (ps) of PORT_SKEW_LIMIT after the second
 # route get a slower or faster leaf buffer.
 export SWAP_PORT_MARGIN    ?= 5
+# The axi_clk tree's mean arrival stays within this (ps) of the clk tree's
+# (Architecture, Clocks); the port-leaf swaps keep MARGIN below it.
+export TREE_BALANCE_LIMIT  ?= 30
 # Logic cells on paths under this setup slack (ps) at global route get their
 # SLVT twin (flow/route_setup.tcl).
 export SLVT_SWAP_MARGIN    ?= 20
@@ -150,7 +153,7 @@ $(PNR_DIR)/9_reroute.odb: $(BUILD)/stamps/reroute
 # no wire changed: one session finds the swaps on extracted parasitics, a
 # second makes them on the routed database (flow/vt_swap.tcl says why).
 $(eval $(call content_stamp,swap,$(PNR_DIR)/9_reroute.odb flow/vt_swap.tcl $(ROUTE_SETUP),\
-  $(ROUTE_COMMON) $(SWAP_SETUP_MARGIN) $(SWAP_CLOCK_SLEW) $(SWAP_PORT_MARGIN) $(SLVT_LIMIT)))
+  $(ROUTE_COMMON) $(SWAP_SETUP_MARGIN) $(SWAP_CLOCK_SLEW) $(SWAP_PORT_MARGIN) $(TREE_BALANCE_LIMIT) $(SLVT_LIMIT)))
 $(PNR_DIR)/9_swap.odb: $(BUILD)/stamps/swap
 	SWAP_PASS=find $(PNR_RUN) -log $(PNR_DIR)/9_swap_find.log flow/vt_swap.tcl
 	SWAP_PASS=apply $(PNR_RUN) -log $(PNR_DIR)/9_swap.log flow/vt_swap.tcl

@@ -271,24 +271,48 @@ proc swap_clock_slew_drivers {limit} {
 # 10 ps of room the other way, and an SLVT leaf that a slew swap gave is
 # never slowed. In r16 the second route left corr_data[74] 30.3 ps early
 # at SS against a limit of 30 ps.
+# Each swap is timed before the next and taken back when a clock pin that
+# the leaf drives passes SWAP_CLOCK_SLEW, when the worst port register gets
+# worse, or when the axi_clk tree's mean moves from the clk tree's past
+# TREE_BALANCE_LIMIT less the margin. Without these guards, run r17 slowed
+# 22 leaves at once: its clock-pin slew read 64.4 ps at TT (limit 60) and
+# the trees' means 35.0 ps apart at SS (limit 30).
 proc tune_port_leaves {margin} {
   set db [ord::get_db]
   set edge [expr {$::env(PORT_SKEW_LIMIT) - $margin}]
+  set tree_edge [expr {$::env(TREE_BALANCE_LIMIT) - $margin}]
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  # A Vt swap changes no connection, so the port registers are found once.
+  set offsets [port_register_offsets $all]
+  set registers {}
+  dict for {pin entry} $offsets { dict set registers [get_full_name [$pin instance]] 1 }
+  set tree [tree_offset $all]
+  set worst [worst_port_offset $offsets]
+  puts [format "PORT LEAVES before: worst port register %+.1f ps, axi_clk tree %+.1f ps from clk" $worst $tree]
   set leaves {}
-  dict for {pin entry} [port_register_offsets] {
+  dict for {pin entry} $offsets {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     dict lappend leaves [[$driver getInst] getName] [lindex $entry 1]
   }
+  # The leaves with the furthest registers go first.
+  set order {}
+  dict for {name values} $leaves {
+    lappend order [list $name [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]]
+  }
   set swapped 0
-  dict for {name offsets} $leaves {
-    set low [tcl::mathfunc::min {*}$offsets]
-    set high [tcl::mathfunc::max {*}$offsets]
+  set refused {slew 0 port 0 tree 0}
+  foreach item [lsort -real -decreasing -index 1 $order] {
+    set name [lindex $item 0]
+    set values [dict get $leaves $name]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} continue
-    if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base vt]} continue
+    set master [$inst getMaster]
+    if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base vt]} continue
     set target ""
     if {$low < -$edge && $high < $edge - 10} {
       set target [dict get {R "" L R SL ""} $vt]
@@ -299,10 +323,109 @@ proc tune_port_leaves {margin} {
     set twin [$db findMaster ${base}_ASAP7_75t_$target]
     if {$twin eq "NULL" || "${base}_ASAP7_75t_$target" in $::swap_excluded} continue
     $inst swapMaster $twin
+    set reason ""
+    if {[leaf_clock_slew $inst] > $::env(SWAP_CLOCK_SLEW)} {
+      set reason slew
+    } else {
+      set trial [::clock_arrival::latencies [::clock_arrival::macros]]
+      set new_worst [worst_port_offset [port_register_offsets $trial $registers]]
+      set new_tree [tree_offset $trial]
+      if {abs($new_worst) > abs($worst)} {
+        set reason port
+      } elseif {abs($new_tree) > $tree_edge && abs($new_tree) > abs($tree)} {
+        set reason tree
+      }
+    }
+    if {$reason ne ""} {
+      $inst swapMaster $master
+      dict incr refused $reason
+      continue
+    }
+    set worst $new_worst
+    set tree $new_tree
     incr swapped
   }
-  puts "PORT LEAVES SWAPPED $swapped"
+  puts [format "PORT LEAVES SWAPPED %d, refused for clock-pin slew %d, port registers %d, tree balance %d" \
+          $swapped [dict get $refused slew] [dict get $refused port] [dict get $refused tree]]
+  puts [format "PORT LEAVES after: worst port register %+.1f ps, axi_clk tree %+.1f ps from clk" $worst $tree]
   report_port_registers
+}
+
+# The tree stage balances the axi_clk tree to the clk tree on estimated
+# wires, with whole delay buffers at its root (flow/cts.tcl), and routing
+# moves the trees apart again: in r16 and r17 axi_clk was 7.8 ps late at SS
+# after the tree stage, and 21.6 and 35.3 ps late after the second route
+# (limit 30). While the offset is over TREE_BALANCE_LIMIT less the margin
+# at any corner, the delay buffers at the axi_clk root take one Vt step
+# towards the clk tree, one buffer at a time. Every axi_clk register moves
+# alike, so no path inside the clock changes, and paths between the clocks
+# have a whole core cycle.
+proc balance_axi_tree {margin} {
+  set db [ord::get_db]
+  set edge [expr {$::env(TREE_BALANCE_LIMIT) - $margin}]
+  set tree [tree_offset [::clock_arrival::latencies [::clock_arrival::macros]]]
+  puts [format "AXI TREE before: %+.1f ps from clk" $tree]
+  set swapped 0
+  set buffers [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match axi_clk_delay_* [$inst getName]]} continue
+    set inst
+  }]]
+  foreach inst $buffers {
+    if {abs($tree) <= $edge} break
+    if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base vt]} continue
+    if {$tree > 0} {
+      set target [dict get {R L L SL SL ""} $vt]
+    } else {
+      set target [dict get {R "" L R SL L} $vt]
+    }
+    if {$target eq ""} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_$target]
+    if {$twin eq "NULL" || "${base}_ASAP7_75t_$target" in $::swap_excluded} continue
+    $inst swapMaster $twin
+    incr swapped
+    set tree [tree_offset [::clock_arrival::latencies [::clock_arrival::macros]]]
+  }
+  puts [format "AXI TREE after: %+.1f ps from clk, %d of %d root buffers swapped" $tree $swapped [llength $buffers]]
+}
+
+# The largest slew (ps) at the register and macro clock pins that a clock
+# buffer drives, over the session's corners.
+proc leaf_clock_slew {inst} {
+  set net [[$inst findITerm Y] getNet]
+  set worst 0.0
+  if {$net eq "NULL"} { return $worst }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ni {CLK clk}} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# The axi_clk tree's mean arrival less the clk tree's (ps), the largest over
+# the corners, from ::clock_arrival::latencies.
+proc tree_offset {all} {
+  set worst 0.0
+  foreach corner $::corners {
+    set means {}
+    foreach clock {clk axi_clk} {
+      set values {}
+      dict for {pin corners} [dict get $all $clock] { lappend values [dict get $corners $corner] }
+      dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set offset [expr {([dict get $means axi_clk] - [dict get $means clk]) * 1e12}]
+    if {abs($offset) > abs($worst)} { set worst $offset }
+  }
+  return $worst
+}
+
+proc worst_port_offset {offsets} {
+  set worst 0.0
+  dict for {pin entry} $offsets {
+    set offset [lindex $entry 1]
+    if {abs($offset) > abs($worst)} { set worst $offset }
+  }
+  return $worst
 }
 
 # A faster cell can break hold on a short path through it: swaps on paths
@@ -336,20 +459,22 @@ proc elapsed {start} {
 # PORT REGISTERS
 # Offsets in ps of every register on a budgeted port path from its clock's
 # mean arrival, the largest over the corners: {pin {clock offset}}.
-proc port_register_offsets {} {
-  set registers {}
-  foreach port [get_ports $::env(PORT_PATTERNS)] {
-    if {[get_property $port direction] eq "input"} {
-      set cells [get_fanout -from $port -endpoints_only -flat -only_cells]
-    } else {
-      set cells [get_fanin -to $port -startpoints_only -flat -only_cells]
-    }
-    foreach cell $cells {
-      dict set registers [get_full_name $cell] 1
+proc port_register_offsets {{all ""} {registers ""}} {
+  if {$registers eq ""} {
+    foreach port [get_ports $::env(PORT_PATTERNS)] {
+      if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -flat -only_cells]
+      } else {
+        set cells [get_fanin -to $port -startpoints_only -flat -only_cells]
+      }
+      foreach cell $cells {
+        dict set registers [get_full_name $cell] 1
+      }
     }
   }
   set offsets {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  if {$all eq ""} { set all [::clock_arrival::latencies [::clock_arrival::macros]] }
+  dict for {clock pins} $all {
     set sums {}
     dict for {pin corners} $pins {
       dict for {corner time} $corners { dict lappend sums $corner $time }

@@ -9,8 +9,10 @@ set start [clock seconds]
 # Here logic cells on paths under SWAP_SETUP_MARGIN and the drivers of
 # nets over the slew limit get their SLVT twin. The twin has the same
 # footprint and pins, so no wire changes. Clock buffers that drive a clock
-# pin over SWAP_CLOCK_SLEW get their twin last, and leaves of port registers
-# near the skew limit a slower or faster twin.
+# pin over SWAP_CLOCK_SLEW get their twin last, the delay buffers at the
+# axi_clk root a faster or slower twin while the two trees' means stand too
+# far apart, and leaves of port registers near the skew limit a slower or
+# faster twin.
 #
 # Extraction drops the router's patches from the database in memory, so the
 # stage runs twice: SWAP_PASS=find extracts, times and writes the swaps to
@@ -40,6 +42,7 @@ if {$::env(SWAP_PASS) eq "find"} {
   report_corners swapped
   report_check_types -max_slew -max_capacitance -violators
   swap_clock_slew_drivers $::env(SWAP_CLOCK_SLEW)
+  balance_axi_tree $::env(SWAP_PORT_MARGIN)
   tune_port_leaves $::env(SWAP_PORT_MARGIN)
   report_corners clock_swapped
 
