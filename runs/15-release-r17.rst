@@ -147,4 +147,62 @@ count, as they should), 9 macros and 676 pins as frozen, SLVT share 2.75%,
 scan shift passes, and the clock check fails on the tree balance (33.6 ps
 at SS, 31.0 ps at FF, limit 30).
 
-Nothing of r17 was fixed afterwards. Each miss is in ``signoff/pending``.
+Probes on r17's databases
+-------------------------
+
+After the run, each change of commit b09771e was tried on the r17 database
+that its stage reads, in a scratch folder, before run r18.
+
+The tree balance was not made by the port-leaf swap. The post-route swap
+stage, run again on r17's ``9_reroute.odb`` with the clock means printed
+before and after each pass, reads::
+
+   CLOCK SLEW SWAP 13 clock pins over 75 ps, 3 drivers, 3 swapped
+   AXI TREE before: +35.3 ps from clk
+   AXI TREE after: +24.8 ps from clk, 6 of 12 root buffers swapped
+   PORT LEAVES before: worst port register -28.1 ps, axi_clk tree +24.8 ps from clk
+   PORT LEAVES SWAPPED 20, refused for clock-pin slew 0, port registers 2, tree balance 0
+   PORT LEAVES after: worst port register -25.1 ps, axi_clk tree +24.8 ps from clk
+
+So the axi_clk tree was already 35.3 ps late after the second route (7.8 ps
+after the tree stage, as in r16), and the diagnosis above, which blamed the
+port-leaf swap, is wrong. The new pass gives the delay buffers at the
+axi_clk root a faster Vt one at a time until the trees are within 25 ps.
+The port-leaf swap now times each change and takes it back on a clock-pin
+slew over 75 ps at SS, a worse port register or a worse tree balance; on
+this database it refused none for slew.
+
+The clock-pin slew miss sits on ``clknet_leaf_189_clk_regs``, which the
+tree stage gave the clock pins of both bank 4 and bank 5 (25 fF each)
+besides its registers, in r16 and in r17 alike. The tree stage now gives
+each SRAM a leaf of its own; on r17's placed database bank 5 then joins
+``clknet_leaf_190_clk_regs`` (41.5 um from its driver) and bank 7
+``clknet_leaf_206_clk_regs``. The slew that this gives was not measured
+before r18.
+
+The detail-place stage with the input buffers put at their pins, on r17's
+``5_gpl.odb``: 295 input buffers moved, 24,497 um in all, and after
+legalization all 295 stand within 20 um of their pins (r17: 42 over 100 um
+away). Setup at the end of the stage reads -1.7 ps, as in r17.
+
+The ECO's route check: the count of signal nets without wire reads 0 on
+r17's frozen ``6_final.odb`` and 11 on its ECO ``6_final.odb``, the nets
+that sign-off found open.
+
+The ECO stage of b09771e on r17's frozen database (6 threads, 28 minutes),
+with the incremental router started before the edits and the HB cells kept
+from slew and setup repair::
+
+   ECO AFTER SWAPS setup 5.2 ps, hold 6.3 ps, 4 slew and capacitance misses
+   [INFO RSZ-0038] Inserted 10 buffers in 11 nets.
+   CELLS ADDED 10, REMOVED 609727, RESIZED 1, VT SWAPPED 63, MOVED 0
+   [INFO DRT-0199]   Number of violations = 297.    (iterations 0 to 3: 297, 16, 6, 0)
+   NETS OPEN AFTER ROUTING 0
+   NETS REROUTED 19
+   STAGE eco
+   CORNER slow setup WNS      4.9 TNS        0.0  hold WNS     18.6 TNS        0.0
+   CORNER fast setup WNS    195.9 TNS        0.0  hold WNS      6.3 TNS        0.0
+
+Every new net is routed, and hold at FF stays at +6.3 ps in the flow's
+timing (r17's ECO: -6.7 ps). This database was not signed off.
+
