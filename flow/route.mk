@@ -67,7 +67,11 @@ export REROUTE_SETUP_MARGIN    ?= 20
 export REROUTE_HOLD_MARGIN     ?= 20
 # Slew and capacitance margins of the reroute stage's repair_design, in percent
 # of the limits (r12: 106 pins over the slew limit after the second route).
-export REROUTE_SLEW_MARGIN     ?= 20
+# The second route moves single nets by more than 20%: in r18 the enable of
+# u_gather.gen_bank[0].u_data_gate.u_icg read 248.8 ps at SS after the
+# first route (20% margin: 256 ps) and 320.8 ps after the second, over the
+# 320 ps limit with its INVx1 driver already SLVT.
+export REROUTE_SLEW_MARGIN     ?= 30
 export REROUTE_CAP_MARGIN      ?= 20
 # Logic cells on paths under this setup slack (ps) after the reroute stage's
 # route, and the drivers of nets over the slew limit, get their SLVT twin
