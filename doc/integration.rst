@@ -116,17 +116,17 @@ The insertion delay is the mean arrival of the rising edge at the register
 and macro clock pins, from the clock pin of the block, on the final database
 with extracted parasitics. The project's clock report gives it, with the
 earliest and latest arrival (``make eco-checks`` runs it on the ECO
-database). The figures are from the ECO database of run r17. Note that the
-two means are 33.6 ps apart at SS and 31.0 ps at FF there, over the 30 ps
-that the block's clock check allows, which is an open item of r17.
+database). The figures are from the ECO database of run r18, where the two
+means are 18.2 ps apart at SS and 24.3 ps at FF, within the 30 ps that the
+block's clock check allows.
 
 =========== ====== ===========================
 Clock       Corner Mean insertion delay (ps)
 =========== ====== ===========================
-``clk``     SS     494.6
-``clk``     FF     277.0
-``axi_clk`` SS     528.1
-``axi_clk`` FF     308.0
+``clk``     SS     501.7
+``clk``     FF     279.9
+``axi_clk`` SS     519.9
+``axi_clk`` FF     304.1
 =========== ====== ===========================
 
 Resets
@@ -214,8 +214,8 @@ grid fed from the M9 pins.
 ====== ================================
 Supply Measured drop in the block (%)
 ====== ================================
-VDD    1.24 (worst of the two supplies, r17)
-VSS    at most 1.24
+VDD    1.11 (r18)
+VSS    1.25 (r18)
 ====== ================================
 
 SRAM power
@@ -280,21 +280,22 @@ with the frozen database, and ``make check-banned`` counts banned instances.
 The netlist, SPEF and timing model differ, and the chip must use the ECO's
 views together.
 
-Each figure below is from run r17, from the design's own sign-off run with
-the release bars, the ECO's under the updated extraction rules. Neither
-design is signed off in r17 (README, Status).
+Each figure below is from run r18, from the design's own sign-off run, the
+ECO's under the updated extraction rules. The ECO design is signed off in
+r18; the frozen design misses by 0.8 ps of slew on one pin (README,
+Status).
 
 =========================================== ================ ================
 Figure                                      Frozen design    ECO design
 =========================================== ================ ================
 Wire capacitance of M2 to M4                As in the kit    10% above the kit
-Banned instances                            2                0
-Instances swapped, added or resized         none             63, 11, 1
-Nets routed again                           none             20 (11 open)
-Setup WNS at SS (func)                      +11.0 ps         +4.9 ps
-Hold WNS at FF (func)                       +6.7 ps          -6.5 ps
-SLVT share of instances                     2.69%            2.75%
-Block power at SS on the workload run       81.53 mW         81.59 mW
+Banned instances                            1                0
+Instances swapped, added or resized         none             40, 13, 0
+Nets routed again                           none             22
+Setup WNS at SS (func)                      +20.9 ps         +5.1 ps
+Hold WNS at FF (func)                       +7.2 ps          +7.5 ps
+SLVT share of instances                     2.21%            2.24%
+Block power at SS on the workload run       81.49 mW         81.55 mW
 =========================================== ================ ================
 
 Views

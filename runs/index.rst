@@ -83,6 +83,14 @@ r17     reroute      -8.3     -8.3     +5.4      n/a      0      21,430     ``15
 r17     swap         +11.0    0        +6.7      n/a      n/a    21,430     ``15-release-r17.rst``
 r17     final        +11.0    0        +6.7      n/a      0      21,431     ``15-release-r17.rst``
 r17     ECO final    +4.9     0        -6.5      n/a      11     n/a        ``15-release-r17.rst``
+r18     detail place -1.7     -1.7     n/a       n/a      n/a    19,921     ``16-closure-r18-r19.rst``
+r18     clock tree   +6.7     0        +2.8      n/a      n/a    20,888     ``16-closure-r18-r19.rst``
+r18     global route +8.1     0        +3.4      0        n/a    20,910     ``16-closure-r18-r19.rst``
+r18     detail route -2.1     -2.1     +0.4      n/a      0      20,910     ``16-closure-r18-r19.rst``
+r18     reroute      +20.9    0        +7.2      n/a      0      21,413     ``16-closure-r18-r19.rst``
+r18     swap         +20.9    0        +7.2      n/a      n/a    21,413     ``16-closure-r18-r19.rst``
+r18     final        +20.9    0        +7.2      n/a      0      21,413     ``16-closure-r18-r19.rst``
+r18     ECO final    +5.1     0        +7.5      n/a      0      21,414     ``16-closure-r18-r19.rst``
 ======= ============ ======== ======== ========= ======== ====== ========== =======================================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -158,3 +166,10 @@ of commit cfccf92, the release run. Its rows follow r16's definitions. Its
 final rows are the by-hand ``signoff run --release`` of the frozen design and
 of the ECO on r17's databases, since both sign-off runs inside ``make``
 stopped with a sign-off error.
+
+r18 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
+a6f1f53. Its clock tree row is the end of the clock-tree repair stage, its
+global route row the repaired global route, its detail route row the first
+route as the reroute stage extracted it, and its reroute row the second
+route as the swap stage extracted it. Its final rows are the sign-off runs'
+figures (frozen: one slew pin over, the rest passes; ECO: SIGNOFF PASS).
