@@ -288,7 +288,9 @@ proc tune_port_leaves {margin} {
   dict for {pin entry} $offsets { dict set registers [get_full_name [$pin instance]] 1 }
   set tree [tree_offset $all]
   set worst [worst_port_offset $offsets]
-  puts [format "PORT LEAVES before: worst port register %+.1f ps, axi_clk tree %+.1f ps from clk" $worst $tree]
+  set counts [port_counts $offsets $edge]
+  puts [format "PORT LEAVES before: worst port register %+.1f ps, %d past %s ps, %d past %s ps, axi_clk tree %+.1f ps from clk" \
+          $worst [lindex $counts 0] $::env(PORT_SKEW_LIMIT) [lindex $counts 1] $edge $tree]
   set leaves {}
   dict for {pin entry} $offsets {
     set iterm [sta::sta_to_db_pin $pin]
@@ -328,9 +330,16 @@ proc tune_port_leaves {margin} {
       set reason slew
     } else {
       set trial [::clock_arrival::latencies [::clock_arrival::macros]]
-      set new_worst [worst_port_offset [port_register_offsets $trial $registers]]
+      set new_offsets [port_register_offsets $trial $registers]
+      set new_worst [worst_port_offset $new_offsets]
+      set new_counts [port_counts $new_offsets $edge]
       set new_tree [tree_offset $trial]
-      if {abs($new_worst) > abs($worst)} {
+      # A swap is kept when fewer port registers stand past the limit, or
+      # as many and fewer past the margin, or as many of both and the worst
+      # is no worse. A swap moves the clock's mean too, so in r19, where 20
+      # registers on many leaves stood 30.0 to 30.6 ps early, requiring the
+      # worst alone never to get worse refused 53 swaps and left all 20.
+      if {![counts_better $new_counts $counts $new_worst $worst]} {
         set reason port
       } elseif {abs($new_tree) > $tree_edge && abs($new_tree) > abs($tree)} {
         set reason tree
@@ -342,12 +351,14 @@ proc tune_port_leaves {margin} {
       continue
     }
     set worst $new_worst
+    set counts $new_counts
     set tree $new_tree
     incr swapped
   }
   puts [format "PORT LEAVES SWAPPED %d, refused for clock-pin slew %d, port registers %d, tree balance %d" \
           $swapped [dict get $refused slew] [dict get $refused port] [dict get $refused tree]]
-  puts [format "PORT LEAVES after: worst port register %+.1f ps, axi_clk tree %+.1f ps from clk" $worst $tree]
+  puts [format "PORT LEAVES after: worst port register %+.1f ps, %d past %s ps, %d past %s ps, axi_clk tree %+.1f ps from clk" \
+          $worst [lindex $counts 0] $::env(PORT_SKEW_LIMIT) [lindex $counts 1] $edge $tree]
   report_port_registers
 }
 
@@ -366,10 +377,13 @@ proc balance_axi_tree {margin} {
   set tree [tree_offset [::clock_arrival::latencies [::clock_arrival::macros]]]
   puts [format "AXI TREE before: %+.1f ps from clk" $tree]
   set swapped 0
-  set buffers [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+  # By name: the handles' own order follows memory addresses, and r19 and a
+  # repeat of its swap stage on the same database swapped different buffers.
+  set names [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
     if {![string match axi_clk_delay_* [$inst getName]]} continue
-    set inst
+    $inst getName
   }]]
+  set buffers [lmap name $names {[ord::get_db_block] findInst $name}]
   foreach inst $buffers {
     if {abs($tree) <= $edge} break
     if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base vt]} continue
@@ -417,6 +431,26 @@ proc tree_offset {all} {
     if {abs($offset) > abs($worst)} { set worst $offset }
   }
   return $worst
+}
+
+# Port registers past PORT_SKEW_LIMIT and past EDGE (ps).
+proc port_counts {offsets edge} {
+  set over_limit 0
+  set over_edge 0
+  dict for {pin entry} $offsets {
+    set offset [expr {abs([lindex $entry 1])}]
+    if {$offset > $::env(PORT_SKEW_LIMIT)} { incr over_limit }
+    if {$offset > $edge} { incr over_edge }
+  }
+  return [list $over_limit $over_edge]
+}
+
+proc counts_better {new old new_worst worst} {
+  lassign $new new_limit new_edge
+  lassign $old old_limit old_edge
+  if {$new_limit != $old_limit} { return [expr {$new_limit < $old_limit}] }
+  if {$new_edge != $old_edge} { return [expr {$new_edge < $old_edge}] }
+  return [expr {abs($new_worst) <= abs($worst)}]
 }
 
 proc worst_port_offset {offsets} {
