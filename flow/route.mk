@@ -86,7 +86,8 @@ export SWAP_CLOCK_SLEW     ?= 75
 # route get a slower or faster leaf buffer.
 export SWAP_PORT_MARGIN    ?= 5
 # The axi_clk tree's mean arrival stays within this (ps) of the clk tree's
-# (Architecture, Clocks); the port-leaf swaps keep MARGIN below it.
+# (Campion-MWPM specification, section Clock trees); the port-leaf swaps
+# keep MARGIN below it.
 export TREE_BALANCE_LIMIT  ?= 30
 # Logic cells on paths under this setup slack (ps) at global route get their
 # SLVT twin (flow/route_setup.tcl).

@@ -91,6 +91,11 @@ r18     reroute      +20.9    0        +7.2      n/a      0      21,413     ``16
 r18     swap         +20.9    0        +7.2      n/a      n/a    21,413     ``16-closure-r18-r19.rst``
 r18     final        +20.9    0        +7.2      n/a      0      21,413     ``16-closure-r18-r19.rst``
 r18     ECO final    +5.1     0        +7.5      n/a      0      21,414     ``16-closure-r18-r19.rst``
+r19     clock tree   +6.7     0        +2.8      n/a      n/a    20,888     ``16-closure-r18-r19.rst``
+r19     global route +10.6    0        -4.6      0        n/a    n/a        ``16-closure-r18-r19.rst``
+r19     detail route +2.4     0        -5.9      n/a      0      n/a        ``16-closure-r18-r19.rst``
+r19     reroute      +15.3    0        +5.0      n/a      0      n/a        ``16-closure-r18-r19.rst``
+r19     final        +15.3    0        +5.0      n/a      0      n/a        ``16-closure-r18-r19.rst``
 ======= ============ ======== ======== ========= ======== ====== ========== =======================================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -173,3 +178,7 @@ global route row the repaired global route, its detail route row the first
 route as the reroute stage extracted it, and its reroute row the second
 route as the swap stage extracted it. Its final rows are the sign-off runs'
 figures (frozen: one slew pin over, the rest passes; ECO: SIGNOFF PASS).
+
+r19 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
+d416a70, with r18's row definitions. Its final row is the frozen design's
+sign-off run (SIGNOFF PASS).

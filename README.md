@@ -12,113 +12,118 @@ closed flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on an L-shaped outline of
 
 <img src="doc/layout.png" alt="Routed block" width="360">
 
-The routed and filled frozen design of run r17: weight banks in mirrored
+The routed and filled frozen design of run r19: weight banks in mirrored
 pairs on the north and east outer edges, the queue in the west leg, the M8
 and M9 straps, and the notch (shaded) left to the greedy decoder.
 `doc/layout.png` (`make layout-picture-final`) and `doc/congestion.png`
-(routed track usage per gcell, `make congestion-map`) are generated from the
-final database of r17.
+(routed track usage per gcell, `make congestion-map`: 98 gcells outside the
+macros at 100%, none over) are generated from the final database of r19.
 
 ## Status
 
-**Not signed off, and release 1.0 is not given.** The frozen RTL (commit
-b531e59) and the flow of commit cfccf92 were run once from a fresh clone
-with an empty build folder as the release run r17 (`runs/15-release-r17.rst`).
-`make signoff SIGNOFF_ARGS="--release --record"` cannot sign off, because
-the sign-off command refuses the release bars and `--record` together
-(`SIGNOFF ERROR: CI and releases compare figures with the record`), so both
-sign-off runs of r17 stopped at once. The release bars were then applied by
-hand to r17's databases with `signoff run ... --release`, outside
-`make`. Their verdicts:
+**The frozen design gives SIGNOFF PASS; the project's clock check fails on
+it by 2.2 ps; the ECO design gives SIGNOFF PASS, and the same clock check fails on it by 1.6 ps; release 1.0 is not given.** Run r19 is `make
+signoff SIGNOFF_ARGS=--record` in a fresh clone of commit d416a70 with an
+empty build folder (`runs/16-closure-r18-r19.rst`):
 
-- Frozen design: `SIGNOFF FAIL campion_mwpm (not signed off): 25 passed;
-  failed: clocks, electrical, record`. Slack, DRC, LVS, routing, IR, power
-  and goals pass.
-- ECO design: `SIGNOFF FAIL campion_mwpm_eco (not signed off): 23 passed;
-  failed: routing, lvs, parasitics, slack, clocks, record`. The frozen
-  check, electrical, DRC, IR, power and goals pass.
+- Frozen design: `SIGNOFF PASS campion_mwpm: 27 passed; not applicable:
+  lock, frozen, antenna, rebuilt, levels, faults, record` (the record item
+  is renewed, not judged, in a `--record` run). The project checks pass
+  (four-state reset run, reset fanout, floorplan and starting utilization,
+  clock trees after the tree stage, SLVT share, scan shift through all 16
+  chains) except the clock check on the final database at SS: port
+  registers `corr_data[75]` -32.2 ps and `ovf_data[36]` -30.6 ps from the
+  clock's mean (limit 30 ps, Campion-MWPM specification, section Clock trees). Sign-off's own port skew
+  reads 30.6 ps against its 50 ps. At FF the check passes.
+- ECO design: `SIGNOFF PASS campion_mwpm_eco: 28 passed; not applicable:
+  lock, antenna, rebuilt, levels, faults, record`. The ECO checks pass (no
+  banned instance, the 9 macros and 676 pins exactly as frozen, SLVT share,
+  scan shift) except the same clock check at SS: `corr_data[75]` -31.6 ps and
+  `ovf_data[36]` -30.6 ps. In r19 the ECO needed only 39 Vt swaps.
 
-Closed since r14, each shown by run r16 (commit e98874e) or r17:
+The clock check's miss comes from the post-route port-leaf swap, which
+refused 53 swaps in r19 under a rule that was too strict. Commit 6083c0b
+changes the rule; on r19's reroute database in a scratch folder it leaves
+no port register past 30 ps (worst -25.2 ps) with setup and hold unchanged.
+No `make signoff` has run at 6083c0b.
 
-- The outline is the 237.6 um square, the 4.32 um step nearest 46% for the
-  frozen netlist (46.1%), and the floorplan check fails on the old 233.28 um
-  outline (`runs/13-outline-calibration-r15-r16.rst`).
+Run r18 (commit a6f1f53, the flow before the reroute margin of d416a70)
+signed off the ECO design and failed the frozen design by 0.8 ps of slew
+on one pin, with every project check passing.
+
+`runs/signoff.csv` holds r19's recorded figures.
+
+Closed, each shown by run r19 unless named:
+
+- The frozen design signs off in one `make signoff` from a clean checkout
+  on the 237.6 um outline, the 4.32 um step nearest 46% for the frozen
+  netlist (46.1%); the floorplan check fails on the old 233.28 um outline
+  (`runs/13-outline-calibration-r15-r16.rst`).
 - The estimate that repair sees before detailed routing is calibrated per
-  layer against extraction. r16's first route read +19.7 ps against -1.3 ps
-  estimated (r15: -3.7 against -32.4). The remaining gap is wire length on
-  single nets, which no layer factor removes.
-- r14's three slew pins are gone (r16: no pin over the limit at any corner).
-- Hold at FF and port skew are positive and within limits in r16 (+0.6 ps,
-  port skew 28.7 ps against 50).
+  layer against extraction (r16: first route +19.7 ps against -1.3 ps
+  estimated; r19: +2.4 ps against +10.6 ps).
+- Electrical: r14's slew pins, r17's AXI input slews (the input buffers now
+  stand at their pins) and r18's clock-gate enable (the reroute repair's
+  30% slew margin) are closed: no pin over the limit at any corner.
+- Clock-pin slew 42.1 ps at TT (limit 60; r17: 64.4), since each SRAM has a
+  clock leaf of its own, and the trees' balance 16.0 ps at SS (limit 30;
+  r17: 35.0) after the axi_clk root buffers' Vt balance.
+- Hold is positive at every corner (+5.0 ps at FF), and sign-off's port skew
+  is within its 50 ps.
 - Latency is measured at its worst: 50 cycles for eight problems that need
   three predecoder rounds (limit 50).
 - Mutants: the default draw catches 29 of 30 and 19 of 20, the `--seed 2`
   draw 28 of 30 and 20 of 20; the four survivors are answered in
   `doc/verification.rst`.
-- Placement repeats to the byte at the same thread count up to the
-  clock-tree repair stage. That stage gave two delay buffers other sites in
-  r16 and r17 with identical logs, and the cause is not found.
-- The kit update runs by script (`make kit-update`), and its ECO on the
-  frozen database keeps macros and all 676 pins exactly as frozen, with no
-  banned instance left (`runs/14-kit-eco.rst`).
-- CI passes on a fresh clone with an empty HOME in 11 minutes (664 s at
-  commit cfccf92).
+- The kit-update ECO keeps the macros and all 676 pins as frozen and leaves
+  no banned instance; in r18 it needed 13 buffers and every new net routed,
+  in r19 only Vt swaps.
+- CI passes on a fresh clone with an empty HOME: 756 s at commit d416a70.
+  The later commits change the post-route swap (which CI does not run) and
+  documents.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-- Electrical (frozen, r17): the AXI write-data inputs `s_axi_wdata[21]` and
-  `[22]` reach 0.358 ns of slew at SS (limit 0.32 ns), because their input
-  buffers are placed 167 um of wire from the pins. In r16 they did not show.
-- Clock-pin slew (both designs, r17): 64.4 ps at TT on
-  `u_gather.served_step_1[39]` (limit 60 ps). The post-route swap of port
-  leaves, added after r16, slows clock buffers without checking clock-pin
-  slew or tree balance.
-- Tree balance (project clock check, both designs, r17): `axi_clk` 35.0 ps
-  from `clk` at SS (limit 30 ps), from the same swap.
-- ECO: the incremental route left 11 of the 20 nets that it had to route
-  open (LVS and parasitics fail), and the ECO's slew buffers on the two AXI
-  inputs took hold at FF to -6.5 ps (`s_axi_wdata[21]` to
-  `access_wdata[21]`).
-- `make signoff SIGNOFF_ARGS="--release --record"` cannot pass, since the
-  release bars and `--record` are refused together. A release run must use
-  `SIGNOFF_ARGS=--release` alone.
-
-Release 1.0 therefore stands open at commit cfccf92 with these items. The
-frozen design of r16 (commit e98874e) came nearest to sign-off: it failed
-only clock-pin slew, by 0.07 ps, apart from two pending rows that had
-nothing left to fail.
-
+- The project clock check on the frozen design (r19, above), in
+  `signoff/pending` with its figure, and its fix (6083c0b) not yet run
+  through `make signoff`.
+- Release 1.0: no `make signoff SIGNOFF_ARGS=--release` has run. The
+  release bars and `--record` are refused together (make stops on the
+  pair), so the release run follows a recorded run of the same flow.
+- Reproducibility: the databases of r18 and r19 are byte-identical up to the
+  tree stage and differ from the clock-tree repair stage on, as r16's and
+  r17's did, with the same stage figures; the cause is not found.
 
 ## Targets
 
-Figures of the frozen design are from run r17 unless the source says
-otherwise, and those of the ECO design from the same run's ECO under the
-updated extraction rules. r17 is `make signoff SIGNOFF_ARGS="--release
---record"` in a fresh clone of commit cfccf92 with an empty build folder
-(`runs/15-release.rst`). Figures that rest on the SRAM macros'
-typical-only Liberty are estimates.
+Figures are from run r19 (`make signoff SIGNOFF_ARGS=--record`, a fresh
+clone of commit d416a70), from each design's own sign-off run, the ECO's
+under the updated extraction rules, and from the project's checks in the
+same run. Figures that rest on the SRAM macros' typical-only Liberty are
+estimates.
 
 | Target | Limit | Frozen design | ECO design | Source |
 | --- | --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +11.0 ps, TT +144.4 ps, FF +200.0 ps | setup SS +4.9 ps, TT +138.1 ps, FF +195.2 ps | r17 sign-off runs |
-| Hold | every corner | func SS +16.9 ps, TT +14.7 ps, FF +6.7 ps | func SS +6.2 ps, TT -1.7 ps, FF -6.5 ps | r17 sign-off runs |
-| Scan shift | 100 MHz | setup +3.56 ns at SS, hold +6.7 ps at FF; all 16 chains shift through the final netlist | setup +3.55 ns at SS, hold -6.5 ps at FF; all 16 chains shift | r17 sign-off runs, scan shift simulation |
-| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 25.1 ps | 25.6 ps | r17 sign-off runs, clock check |
-| Clock-pin slew | 60 ps at TT | 64.4 ps | 64.9 ps | r17 sign-off runs |
-| AXI clock | 500 MHz, divide-by-two of `clk` | mean insertion 493.8 ps against 458.6 ps for `clk` at SS | 497.2 ps against 463.4 ps | r17 sign-off runs |
-| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r17 sign-off runs (`goals`) |
-| Static IR drop | 3% | 1.24% (7.79 mV) | 1.24% (7.84 mV) | r17 sign-off runs |
-| Power | from the workload | 81.53 mW at SS, 73.39 mW in the macros | 81.59 mW, 73.39 mW | r17 sign-off runs |
-| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r17 sign-off runs (`bench`, `goals`) |
-| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r17 sign-off runs |
-| DRC, LVS, routing | none | 0 judged DRC markers, 0 router markers | 0, 0 | r17 sign-off runs |
-| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,004 placed | 103,015 placed | r17 sign-off runs |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r17 sign-off runs, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r17 sign-off runs, CI |
-| Banned instances | none after the kit update | 2 (HB4xp67 SLVT) | 0 | r17, `make eco-checks` |
-| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r17, `make eco-checks` |
-| SLVT share | at most 28% of instances | 2.69% | 2.75% | r17, SLVT check |
-| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r17, floorplan check |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +15.3 ps, TT +149.3 ps, FF +206.0 ps | setup SS +5.2 ps, TT +140.7 ps, FF +200.4 ps | r19 sign-off runs |
+| Hold | every corner | func SS +7.6 ps, TT +8.9 ps, FF +5.0 ps | func SS +9.1 ps, TT +7.3 ps, FF +4.7 ps | r19 sign-off runs |
+| Scan shift | 100 MHz | setup +4.44 ns at SS, hold +5.0 ps at FF; all 16 chains shift through the final netlist | setup +4.44 ns at SS, hold +4.7 ps at FF; all 16 chains shift | r19 sign-off runs, scan shift simulation |
+| Slew | 0.32 ns | 0 pins over (worst 0.313 ns at SS) | 0 pins over (worst 0.317 ns at SS) | r19 sign-off runs |
+| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 30.6 ps; worst port register -32.2 ps at SS (miss) | 30.2 ps; -31.6 ps at SS (miss) | r19 sign-off runs, clock check |
+| Clock-pin slew | 60 ps at TT | 42.1 ps | 42.5 ps | r19 sign-off runs |
+| AXI clock | 500 MHz, divide-by-two of `clk`; trees within 30 ps | mean insertion 509.4 ps against 493.4 ps for `clk` at SS (16.0 ps), 23.4 ps apart at FF | 512.8 against 498.4 ps (14.4 ps), 22.9 ps at FF | r19 clock checks |
+| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r19 sign-off runs (`goals`) |
+| Static IR drop | 3% | 1.20% (7.59 mV) | 1.21% (7.64 mV) | r19 sign-off runs |
+| Power | from the workload | 81.49 mW at SS | 81.55 mW | r19 sign-off runs |
+| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r19 sign-off runs (`bench`, `goals`) |
+| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r19 sign-off runs |
+| DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r19 sign-off runs |
+| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,260 placed | 103,260 placed | r19 sign-off runs |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r19 sign-off runs, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r19 sign-off runs, CI |
+| Banned instances | none after the kit update | 1 (HB4xp67 SLVT) | 0 | r19, `make eco-checks` |
+| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r19, `make eco-checks` |
+| SLVT share | at most 28% of instances | 2.17% | 2.21% | r19, SLVT check |
+| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r19, floorplan check |
 
 ## Tools
 
@@ -154,7 +159,7 @@ the others are present.
 | `make kit-update` | Reads the installed kit and writes the kit update into `build/campion_mwpm_eco/kit`: banned cells, replacements, extraction rules and layer RC with M2 to M4 capacitance raised by 10% |
 | `make eco-all` | The kit-update ECO on the frozen database (`make eco-kit`), its GDS, its timing before and after under the update (`kit-timing`), one net compared under both rules (`kit-net-cap`), and its hand-off views (`eco-views`) |
 | `make eco-checks` | Banned instances, macros and pin table against the frozen database, each with its failing case, and the SLVT, scan and clock checks on the ECO database |
-| `make signoff` | The whole flow, then the frozen design's sign-off run and checks beside the ECO, then the ECO's sign-off run and checks (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
+| `make signoff` | The whole flow, then the frozen design's sign-off run and checks beside the ECO, then the ECO's sign-off run and checks (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars against it (the two are refused together) |
 
 Every stage reruns when the content of its inputs changes, not their dates, so
 a fresh checkout rebuilds only what differs. Each route stage also reruns when
