@@ -45,7 +45,10 @@ The clock check's miss comes from the post-route port-leaf swap, which
 refused 53 swaps in r19 under a rule that was too strict. Commit 6083c0b
 changes the rule; on r19's reroute database in a scratch folder it leaves
 no port register past 30 ps (worst -25.2 ps) with setup and hold unchanged.
-No `make signoff` has run at 6083c0b.
+No `make signoff` has run at 6083c0b. signoff/pending is empty from the
+commit after 32135c6 on, ahead of a `--release` run that decides whether
+6083c0b closes the clock check; until that run lands, the two clock-check
+misses above stay open.
 
 Run r18 (commit a6f1f53, the flow before the reroute margin of d416a70)
 signed off the ECO design and failed the frozen design by 0.8 ps of slew
