@@ -17,15 +17,15 @@ database.
 Outline
 -------
 
-We size the outline so that the frozen netlist's standard-cell area plus the
+The outline is sized so that the frozen netlist's standard-cell area plus the
 macro area fills 46% of the L-shaped core. The core is inset from the die by
 a margin ``m`` on every edge, the notch edges included, so for a die side
 ``S`` the L has an area of ``(S - 2m)^2 - (S/2)^2``.
 
-We take ``m`` = 2.16 um, because that is the smallest distance on both the
+The margin ``m`` is 2.16 um, because that is the smallest distance on both the
 row grid (0.27 um) and the M4 track grid (0.048 um). The side is a multiple
-of 4.32 um, so that the notch corner ``S/2`` also lies on both grids, and we
-take the multiple that starts nearest 46%.
+of 4.32 um, so that the notch corner ``S/2`` also lies on both grids, and the
+multiple that starts nearest 46% is taken.
 
 ========================================== =====================
 Quantity                                   Value
@@ -52,8 +52,8 @@ database to a band of 44% to 60% on the L.
 Notch
 -----
 
-The notch must hold no rows, cells, power grid or signal wires. We keep the
-die square and take the notch out in three ways:
+The notch must hold no rows, cells, power grid or signal wires. The die
+stays square, and the notch is taken out in three ways:
 
 - Rows that reach the notch's height end one margin short of its west edge.
 - A hard placement blockage covers the notch.
@@ -63,7 +63,7 @@ die square and take the notch out in three ways:
 
 The overflow pins lie against the notch edges, on the L side of them.
 
-``initialize_floorplan`` also accepts a polygonal die. We keep the square die
+``initialize_floorplan`` also accepts a polygonal die. The die stays square
 so that every later tool (global router, extraction, DEF readers) works on
 the ordinary rectangular case.
 
@@ -98,7 +98,7 @@ pins are 0.3 um apart, about every sixth M4 track. Each pair of banks stands
 mirrored, pin sides facing one channel, and the channel opens toward the
 logic: south on the north edge, and into the gap between the two east pairs.
 
-We size the channel for three loads:
+The channel is sized for three loads:
 
 - Wires. A pair brings 214 used signals (address, enables, clock, 48 data
   bits in and 48 out for each bank) into the channel. M3, M5 and M7 give 64
@@ -202,7 +202,7 @@ IR budget
 ~~~~~~~~~
 
 The static drop must stay within 3% (18.9 mV) on each of VDD and VSS. The
-budget is shared with the chip grid, so we aim at half of it for the block
+budget is shared with the chip grid, so the block aims at half of it
 and the rest is left to the bumps and the chip's own mesh.
 
 The drop is checked with the flow's own analysis (``make ir``) on the placed
@@ -258,7 +258,7 @@ together and every data bit has to visit all 45 clusters. In the global route
 of run r4c the nets of the late bank data registers took 42% of the routing
 demand in the congested south leg, and the crossbar selects another 12%.
 
-We therefore place the crossbar as a matrix before global placement, with
+The crossbar is therefore placed as a matrix before global placement, with
 ``flow/crossbar_place.py``:
 
 - The cone of combinational cells behind each of the 180 capture registers

@@ -116,17 +116,17 @@ The insertion delay is the mean arrival of the rising edge at the register
 and macro clock pins, from the clock pin of the block, on the final database
 with extracted parasitics. The project's clock report gives it, with the
 earliest and latest arrival (``make eco-checks`` runs it on the ECO
-database). The figures are from the ECO database of run r18, where the two
-means are 18.2 ps apart at SS and 24.3 ps at FF, within the 30 ps that the
-block's clock check allows.
+database). The figures are from the ECO database of run r20, the release
+run, where the two means are 1.7 ps apart at SS (``axi_clk`` the earlier)
+and 23.8 ps at FF, within the 30 ps that the block's clock check allows.
 
 =========== ====== ===========================
 Clock       Corner Mean insertion delay (ps)
 =========== ====== ===========================
-``clk``     SS     501.7
-``clk``     FF     279.9
-``axi_clk`` SS     519.9
-``axi_clk`` FF     304.1
+``clk``     SS     492.4
+``clk``     FF     275.7
+``axi_clk`` SS     490.7
+``axi_clk`` FF     299.6
 =========== ====== ===========================
 
 Resets
@@ -206,7 +206,7 @@ The limit is 3% of the supply (18.9 mV) on each of ``VDD`` and ``VSS``, from
 the bumps to every cell. The block's sign-off checks its own drop against the
 same 3%. The drops of the block and of the chip grid add, and the chip grid
 may use only what the block leaves, which is 3% less the block's measured
-drop. We sized the block's grid for half of the limit. The measured drop
+drop. The block's grid is sized for half of the limit. The measured drop
 below is from the ECO design's sign-off run, at SS with the activity of the
 workload run, the macro power used for IR analysis (next section), and the
 grid fed from the M9 pins.
@@ -214,8 +214,8 @@ grid fed from the M9 pins.
 ====== ================================
 Supply Measured drop in the block (%)
 ====== ================================
-VDD    1.11 (r18)
-VSS    1.25 (r18)
+VDD    1.11 (r20)
+VSS    1.25 (r20)
 ====== ================================
 
 SRAM power
@@ -225,7 +225,7 @@ The IR analysis gives each macro the fixed power that the block's sign-off
 limits set, and the kit's Liberty gives less. The SRAM views are
 typical-only (``tt_1.0_25.0``, 0.7 V, 25 C). Timing through the macros
 therefore carries a 10% derate, and every figure that rests on them is an
-estimate. The workload run is the sign-off power check of run r16 on the
+estimate. The workload run is the sign-off power check of run r20 on the
 bench's sustained workload, with Liberty's power for the macros' own
 activity. Its block total adds the limits' macro power to that.
 
@@ -280,22 +280,21 @@ with the frozen database, and ``make check-banned`` counts banned instances.
 The netlist, SPEF and timing model differ, and the chip must use the ECO's
 views together.
 
-Each figure below is from run r18, from the design's own sign-off run, the
-ECO's under the updated extraction rules. The ECO design is signed off in
-r18; the frozen design misses by 0.8 ps of slew on one pin (README,
-Status).
+Each figure below is from run r20, the release run, from the design's own
+sign-off run, the ECO's under the updated extraction rules. Both designs
+give SIGNOFF PASS in r20 (README, Status).
 
 =========================================== ================ ================
 Figure                                      Frozen design    ECO design
 =========================================== ================ ================
 Wire capacitance of M2 to M4                As in the kit    10% above the kit
 Banned instances                            1                0
-Instances swapped, added or resized         none             40, 13, 0
-Nets routed again                           none             22
-Setup WNS at SS (func)                      +20.9 ps         +5.1 ps
-Hold WNS at FF (func)                       +7.2 ps          +7.5 ps
+Instances swapped, added or resized         none             34, 0, 0
+Nets routed again                           none             0
+Setup WNS at SS (func)                      +13.2 ps         +6.0 ps
+Hold WNS at FF (func)                       +6.7 ps          +8.5 ps
 SLVT share of instances                     2.21%            2.24%
-Block power at SS on the workload run       81.49 mW         81.55 mW
+Block power at SS on the workload run       81.51 mW         81.57 mW
 =========================================== ================ ================
 
 Views

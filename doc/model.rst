@@ -157,8 +157,8 @@ Bank load
 ---------
 
 The load of a problem is its number of distinct words on the busiest bank. For
-ten defects on uniformly random checks (rounds do not change the words) we
-measured the following over 10,000 problems.
+ten defects on uniformly random checks (rounds do not change the words) the
+model measured the following over 10,000 problems.
 
 ====================================== ==========
 Figure                                 Measured

@@ -248,7 +248,7 @@ floorplan and power grid note gives the channels, the pin edges and the grid.
 
 The final outline is a square die of 237.6 um by 237.6 um. The notch is its
 north-east quarter, from (118.8, 118.8) um to the die corner, and the core is
-inset by 2.16 um from every edge, the notch edges included. We derive it from
+inset by 2.16 um from every edge, the notch edges included. It is derived from
 46% starting utilization of the frozen netlist as follows:
 
 - The frozen RTL synthesizes to 11,393 um2 of standard cells (88,871 cells),

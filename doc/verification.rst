@@ -137,7 +137,7 @@ output in ``build/signoff/verif_bench``). The other 60 problems reach at most
 
 ``FIGURE problem_interval_cycles`` comes from the ``workload`` run. It is the
 time from the first to the last result, divided by the number of problems less
-one. We measure at the output because ``prob_valid`` stays high and the 64-entry
+one. The bench measures at the output because ``prob_valid`` stays high and the 64-entry
 queue takes the first problems at up to one per cycle. The spacing of accepted
 problems over the whole set (printed as the mean acceptance interval) therefore
 reads low until the queue is full. The run fails above 12 cycles.
@@ -267,7 +267,7 @@ Mutants
 -------
 
 The mutant check draws 30 mutants over all modules and 20 more in control
-logic, and passes at 26 and 14 caught. CI runs the default draw. We ran it with
+logic, and passes at 26 and 14 caught. CI runs the default draw. The draws below ran with
 ``signoff run signoff/campion_mwpm.toml --only mutants -j 2`` (with ``bench``
 added from commit d7c152c on, and ``--seed 2`` for the other draw).
 

@@ -75,7 +75,7 @@ routed database. SLVT stays at 2.4% of instances and the port registers at
 Decision
 --------
 
-We started detailed routing on grt-3 with zero overflow and 50 ps of setup
+Detailed routing started on grt-3 with zero overflow and 50 ps of setup
 left open at SS, because routing usually recovers part of the estimate and
 the remaining paths are few (TNS of 0.35 ns). Setup at SS is therefore not
 met on this database, and the figures above rest on the typical-only SRAM

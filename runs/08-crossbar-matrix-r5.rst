@@ -11,10 +11,11 @@ with the flow of commit 8740364 through global route.
 Cause
 -----
 
-We routed the placed database of r4c globally again and summed, for every
+The placed database of r4c was routed globally again, and for every
 net that crosses the hot region of the congestion map (x from 110 to 200 um,
-y from 20 to 120 um), the part of its bounding box inside the region. Nets
-are grouped by the register that drives them, through buffers::
+y from 20 to 120 um) the part of its bounding box inside the region was
+summed. Nets are grouped by the register that drives them, through
+buffers::
 
    demand (um)  share   nets  fanout  driver
       165,881   42.1%  1,920     8.0  u_gather.bank_word_late[]

@@ -80,7 +80,7 @@ resistance per layer and per via, net by net (97,882 nets,
 The fitted factors now scale the kit's layer values in ``flow/layer_rc.tcl``
 for every estimate. On r15's worst path the estimate read -33.3 ps with the
 kit's values and -37.6 ps with the fitted ones, against -3.7 ps extracted,
-so the path stayed outside the 10 ps that we aimed for. The difference is
+so the path stayed outside the 10 ps aimed for. The difference is
 the ``corr_ready`` input net: global routing gave it 19.9 fF and 86.2 ps,
 the detailed route 14.8 fF and 52.8 ps. That is a difference of length,
 which no per-layer factor removes.

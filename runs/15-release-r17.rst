@@ -16,8 +16,8 @@ It does not give the release.
   release bars and ``--record`` cannot be combined, so ``make signoff
   SIGNOFF_ARGS="--release --record"`` never signs off. The record of r16
   (``SIGNOFF_ARGS=--record``) stands in ``runs/signoff.csv``.
-- We then ran ``signoff run signoff/campion_mwpm.toml --release -j 8`` and
-  ``signoff run signoff/campion_mwpm_eco.toml --release -j 6`` by hand in
+- Then ``signoff run signoff/campion_mwpm.toml --release -j 8`` and
+  ``signoff run signoff/campion_mwpm_eco.toml --release -j 6`` ran by hand in
   the clone, on r17's databases (below). They are not one ``make signoff``.
 
 Flow

@@ -96,6 +96,14 @@ r19     global route +10.6    0        -4.6      0        n/a    n/a        ``16
 r19     detail route +2.4     0        -5.9      n/a      0      n/a        ``16-closure-r18-r19.rst``
 r19     reroute      +15.3    0        +5.0      n/a      0      n/a        ``16-closure-r18-r19.rst``
 r19     final        +15.3    0        +5.0      n/a      0      n/a        ``16-closure-r18-r19.rst``
+r20     detail place -1.7     -1.7     n/a       n/a      n/a    19,921     ``17-release-r20.rst``
+r20     clock tree   +6.7     0        +2.8      n/a      n/a    20,888     ``17-release-r20.rst``
+r20     global route +8.1     0        +3.4      0        n/a    20,910     ``17-release-r20.rst``
+r20     detail route -2.1     -2.1     +0.4      n/a      0      20,910     ``17-release-r20.rst``
+r20     reroute      +13.2    0        +6.7      n/a      0      21,454     ``17-release-r20.rst``
+r20     swap         +13.2    0        +6.7      n/a      n/a    21,454     ``17-release-r20.rst``
+r20     final        +13.2    0        +6.7      n/a      0      21,454     ``17-release-r20.rst``
+r20     ECO final    +6.0     0        +8.5      n/a      0      21,454     ``17-release-r20.rst``
 ======= ============ ======== ======== ========= ======== ====== ========== =======================================
 
 synth-1 has 91,865 cells at ``LANES`` = 105 and synth-3, on later RTL,
@@ -182,3 +190,8 @@ figures (frozen: one slew pin over, the rest passes; ECO: SIGNOFF PASS).
 r19 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
 d416a70, with r18's row definitions. Its final row is the frozen design's
 sign-off run (SIGNOFF PASS).
+
+r20 is ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of commit
+512d5c9, the release run, with r18's row definitions. Its final rows are
+the two sign-off runs under the release bars (both SIGNOFF PASS); the ECO
+row's area is the final database's after the ECO's Vt swaps.

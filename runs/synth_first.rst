@@ -76,7 +76,7 @@ against 50. A run at 53 lanes on the same RTL as the later 105-lane run gave
 82,604 cells, only 5,800 fewer, because the lane sums are a small part of the
 design. Neither count is near the 50,000 placed cells of the plan.
 
-We keep ``LANES`` at 105. The planned size is corrected to the measured count
+``LANES`` stays at 105. The planned size is corrected to the measured count
 (about 88,000 synthesized cells, before port, hold and clock-tree buffers),
 and nothing is added or cut to reach a number. The locked ceiling of 100,000
 cells (and the sign-off size bar of 1.5 times that for the synthesized

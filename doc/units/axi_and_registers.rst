@@ -166,7 +166,7 @@ Access in flight when the core reset arrives
    single SRAM cycle, so the word holds either the old or the new value, and the
    interface leaves it open which.
 
-We rely on the AXI rule that a master holds its valids low while in reset. The
+The slave relies on the AXI rule that a master holds its valids low while in reset. The
 slave commits an access when it first sees the valids, one cycle before its
 readies rise, so a valid that fell without a handshake would still be
 performed.

@@ -44,8 +44,8 @@ Lane sums
 ---------
 
 Lanes 3g, 3g + 1 and 3g + 2 of the canonical order share their first two pairs
-(node 0 with its partner, then the lowest remaining node with its partner). We
-add those two weights once per group, which gives 35 shared first halves. Each
+(node 0 with its partner, then the lowest remaining node with its partner). Those
+two weights are added once per group, which gives 35 shared first halves. Each
 lane then adds its first half and its last two pair weights, which never involve
 node 0, in one three-operand 8-bit add. A lane sum is at most 252.
 

@@ -156,8 +156,8 @@ dummy and anything else    63                                     0
 ========================== ====================================== =========
 
 Kind 3 is treated as a dummy. The pair registers are shared by consecutive
-problems, so a problem must fold before the next problem's first capture. We
-guarantee this with the load rule of the address group: a problem starts only
+problems, so a problem must fold before the next problem's first capture. The
+load rule of the address group guarantees this: a problem starts only
 while the set register is empty or being taken. The previous problem then finds
 the set register free on the edge after its last capture, which is at least one
 edge before the new problem's first capture. In a stream this costs nothing,
@@ -261,7 +261,7 @@ any offset. The boundary lookup is ten 60:1 selects of 4 bits, the
 scheduler has eight 45-pair prefix trees and row selects plus the 8:1 row match
 per pair.
 
-We synthesized the unit with the flow's own synthesis script (LVT and RVT at
+The unit was synthesized with the flow's own synthesis script (LVT and RVT at
 SS, delay-oriented ABC script, no xp sizes) and, for comparison, with a plain
 Yosys mapping onto the RVT SS libraries that may use the xp sizes. Both are
 without placement or wires.
@@ -289,8 +289,8 @@ area-oriented mapping of this one unit would save most of the difference.
 
 With ideal clocks and no wires the worst setup slack is 362 ps at 1 ns (30 ps
 uncertainty, 100 ps input delay), with 15 cells on the worst path. The first
-placement lost about 175 ps against this figure on the gather paths, so we keep
-every gather path at about 15 cells or fewer. The worst paths now end at the
+placement lost about 175 ps against this figure on the gather paths, so
+every gather path is kept at about 15 cells or fewer. The worst paths now end at the
 bank row registers (prefix, row select and table mux, 362 ps), the address
 group (select and 11-bit add, 367 ps), the issued-row copies and the pending
 leaders (380 ps). These figures are from before the changes after run r3.

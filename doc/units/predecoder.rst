@@ -20,7 +20,7 @@ only while the unit is empty):
 
 The next cycle is ``ARRIVE``. It works on the stored word and matrix, which keeps
 the queue output and its fanout into the matrix off the longer paths. At the
-end of ``ARRIVE`` we register:
+end of ``ARRIVE`` the unit registers:
 
 * the check index of each slot after the quarter turn (``pre_check``),
 * the malformed flag,
@@ -70,7 +70,7 @@ removed slots.
 
 A pair (a, b) is eligible when both are present neighbors and neither a nor b
 is the only neighbor of a present leaf other than the pair's own partner. For
-this we count, for every slot, its leaf neighbors up to two. The degree-2 case
+this the unit counts, for every slot, its leaf neighbors up to two. The degree-2 case
 of the rule needs no logic. A defect of degree 2 is stranded only when both its
 neighbors are removed together, which needs those two to be neighbors of each
 other, a triangle. Every neighbor step changes the parity of row plus round, so

@@ -12,51 +12,40 @@ closed flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on an L-shaped outline of
 
 <img src="doc/layout.png" alt="Routed block" width="360">
 
-The routed and filled frozen design of run r19: weight banks in mirrored
-pairs on the north and east outer edges, the queue in the west leg, the M8
-and M9 straps, and the notch (shaded) left to the greedy decoder.
-`doc/layout.png` (`make layout-picture-final`) and `doc/congestion.png`
-(routed track usage per gcell, `make congestion-map`: 98 gcells outside the
-macros at 100%, none over) are generated from the final database of r19.
+The routed and filled frozen design of run r20, the release run: weight
+banks in mirrored pairs on the north and east outer edges, the queue in the
+west leg, the M8 and M9 straps, and the notch (shaded) left to the greedy
+decoder. `doc/layout.png` (`make layout-picture-final`) and
+`doc/congestion.png` (routed track usage per gcell, `make congestion-map`:
+89 gcells outside the macros at 100%, none over) are generated from the
+final database of r20.
 
 ## Status
 
-**The frozen design gives SIGNOFF PASS; the project's clock check fails on
-it by 2.2 ps; the ECO design gives SIGNOFF PASS, and the same clock check fails on it by 1.6 ps; release 1.0 is not given.** Run r19 is `make
-signoff SIGNOFF_ARGS=--record` in a fresh clone of commit d416a70 with an
-empty build folder (`runs/16-closure-r18-r19.rst`):
+**Release 1.0 is commit 512d5c9.** Run r20 is `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of that commit with an empty build
+folder, 2 h 25 min (`runs/17-release-r20.rst`). Under the release bars,
+which compare the figures with r19's record in `runs/signoff.csv`:
 
-- Frozen design: `SIGNOFF PASS campion_mwpm: 27 passed; not applicable:
-  lock, frozen, antenna, rebuilt, levels, faults, record` (the record item
-  is renewed, not judged, in a `--record` run). The project checks pass
-  (four-state reset run, reset fanout, floorplan and starting utilization,
-  clock trees after the tree stage, SLVT share, scan shift through all 16
-  chains) except the clock check on the final database at SS: port
-  registers `corr_data[75]` -32.2 ps and `ovf_data[36]` -30.6 ps from the
-  clock's mean (limit 30 ps, Campion-MWPM specification, section Clock trees). Sign-off's own port skew
-  reads 30.6 ps against its 50 ps. At FF the check passes.
-- ECO design: `SIGNOFF PASS campion_mwpm_eco: 28 passed; not applicable:
-  lock, antenna, rebuilt, levels, faults, record`. The ECO checks pass (no
-  banned instance, the 9 macros and 676 pins exactly as frozen, SLVT share,
-  scan shift) except the same clock check at SS: `corr_data[75]` -31.6 ps and
-  `ovf_data[36]` -30.6 ps. In r19 the ECO needed only 39 Vt swaps.
+- Frozen design: `SIGNOFF PASS campion_mwpm: 28 passed; not applicable:
+  lock, frozen, antenna, rebuilt, levels, faults`.
+- ECO design: `SIGNOFF PASS campion_mwpm_eco: 29 passed; not applicable:
+  lock, antenna, rebuilt, levels, faults`.
+- Every project check passes on both: four-state reset run, reset fanout,
+  floorplan and starting utilization, clock trees after the tree stage,
+  the clock check on the final databases at SS and FF, SLVT share, scan
+  shift through all 16 chains, and for the ECO no banned instance, the 9
+  macros and 676 pins exactly as frozen.
+- `make signoff` ended without an error, and `signoff/pending` is empty.
 
-The clock check's miss comes from the post-route port-leaf swap, which
-refused 53 swaps in r19 under a rule that was too strict. Commit 6083c0b
-changes the rule; on r19's reroute database in a scratch folder it leaves
-no port register past 30 ps (worst -25.2 ps) with setup and hold unchanged.
-No `make signoff` has run at 6083c0b. signoff/pending is empty from the
-commit after 32135c6 on, ahead of a `--release` run that decides whether
-6083c0b closes the clock check; until that run lands, the two clock-check
-misses above stay open.
+Not applicable, with sign-off's reasons: `lock`, since the release clone
+has no locked copy beside it to compare with (`signoff lock` in the working
+checkout of the same files reads `LOCK PASS`); `antenna`, since the kit
+has no antenna rules; `rebuilt` and `faults`, since none is listed;
+`levels`, since no macro is a hardened block; and `frozen` in the frozen
+design's own configuration, which freezes nothing.
 
-Run r18 (commit a6f1f53, the flow before the reroute margin of d416a70)
-signed off the ECO design and failed the frozen design by 0.8 ps of slew
-on one pin, with every project check passing.
-
-`runs/signoff.csv` holds r19's recorded figures.
-
-Closed, each shown by run r19 unless named:
+Closed, each shown by run r20 unless named:
 
 - The frozen design signs off in one `make signoff` from a clean checkout
   on the 237.6 um outline, the 4.32 um step nearest 46% for the frozen
@@ -68,65 +57,77 @@ Closed, each shown by run r19 unless named:
 - Electrical: r14's slew pins, r17's AXI input slews (the input buffers now
   stand at their pins) and r18's clock-gate enable (the reroute repair's
   30% slew margin) are closed: no pin over the limit at any corner.
-- Clock-pin slew 42.1 ps at TT (limit 60; r17: 64.4), since each SRAM has a
-  clock leaf of its own, and the trees' balance 16.0 ps at SS (limit 30;
-  r17: 35.0) after the axi_clk root buffers' Vt balance.
-- Hold is positive at every corner (+5.0 ps at FF), and sign-off's port skew
-  is within its 50 ps.
+- Clock-pin slew 42.8 ps at TT (limit 60; r17: 64.4), since each SRAM has a
+  clock leaf of its own; the trees' balance 0.1 ps at SS and 24.5 ps at FF
+  (limit 30; r17: 35.0) after the axi_clk root buffers' Vt balance.
+- Port registers: the post-route port-leaf swap of 6083c0b left none past
+  30 ps of the clock's mean (worst -26.8 ps at SS; r19: -32.2 ps).
+- Hold is positive at every corner (+6.7 ps at FF), and sign-off's port skew
+  is 25.9 ps of its 50 ps.
 - Latency is measured at its worst: 50 cycles for eight problems that need
   three predecoder rounds (limit 50).
 - Mutants: the default draw catches 29 of 30 and 19 of 20, the `--seed 2`
   draw 28 of 30 and 20 of 20; the four survivors are answered in
   `doc/verification.rst`.
 - The kit-update ECO keeps the macros and all 676 pins as frozen and leaves
-  no banned instance; in r18 it needed 13 buffers and every new net routed,
-  in r19 only Vt swaps.
-- CI passes on a fresh clone with an empty HOME: 756 s at commit d416a70.
-  The later commits change the post-route swap (which CI does not run) and
-  documents.
+  no banned instance; in r20 it replaced one banned cell and closed by 34
+  Vt swaps, with no cell added and no net rerouted (r18: 13 buffers and 22
+  nets rerouted).
+- CI passes on a fresh clone with an empty HOME: 962 s at commit 512d5c9.
 
 Open:
 
-- The project clock check on the frozen design (r19, above), in
-  `signoff/pending` with its figure, and its fix (6083c0b) not yet run
-  through `make signoff`.
-- Release 1.0: no `make signoff SIGNOFF_ARGS=--release` has run. The
-  release bars and `--record` are refused together (make stops on the
-  pair), so the release run follows a recorded run of the same flow.
 - Reproducibility: the databases of r18 and r19 are byte-identical up to the
-  tree stage and differ from the clock-tree repair stage on, as r16's and
-  r17's did, with the same stage figures; the cause is not found.
+  tree stage and differ from the clock-tree repair stage on, with the same
+  stage figures. The cause is found but not removed: the repair stage's
+  `optimize_mirroring` breaks ties between nets of equal half-perimeter in
+  the order of a hash table keyed by the nets' memory addresses, and those
+  addresses depend on what the process allocated before. The two databases
+  differ in only two abutting clock delay buffers (`delaybuf_10_clk` and
+  `delaybuf_11_clk`), either of which, mirrored, shortens the same net. On
+  the database written just before mirroring in a probe of the stage,
+  six separate mirroring runs (three with address randomization off) gave
+  one result, r18's; the stage itself, run in the probe, gave r19's. r20
+  took r18's branch, and its clock-tree, global-route and first routed
+  databases are byte-identical to r18's (`runs/17-release-r20.rst`,
+  Reproducibility). Mirroring in a process that has only read the database
+  would remove the difference; the flow does not do so, since the change
+  would move every later database of the release.
 
 ## Targets
 
-Figures are from run r19 (`make signoff SIGNOFF_ARGS=--record`, a fresh
-clone of commit d416a70), from each design's own sign-off run, the ECO's
+Figures are from run r20 (`make signoff SIGNOFF_ARGS=--release`, a fresh
+clone of commit 512d5c9), from each design's own sign-off run, the ECO's
 under the updated extraction rules, and from the project's checks in the
 same run. Figures that rest on the SRAM macros' typical-only Liberty are
 estimates.
 
 | Target | Limit | Frozen design | ECO design | Source |
 | --- | --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +15.3 ps, TT +149.3 ps, FF +206.0 ps | setup SS +5.2 ps, TT +140.7 ps, FF +200.4 ps | r19 sign-off runs |
-| Hold | every corner | func SS +7.6 ps, TT +8.9 ps, FF +5.0 ps | func SS +9.1 ps, TT +7.3 ps, FF +4.7 ps | r19 sign-off runs |
-| Scan shift | 100 MHz | setup +4.44 ns at SS, hold +5.0 ps at FF; all 16 chains shift through the final netlist | setup +4.44 ns at SS, hold +4.7 ps at FF; all 16 chains shift | r19 sign-off runs, scan shift simulation |
-| Slew | 0.32 ns | 0 pins over (worst 0.313 ns at SS) | 0 pins over (worst 0.317 ns at SS) | r19 sign-off runs |
-| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 30.6 ps; worst port register -32.2 ps at SS (miss) | 30.2 ps; -31.6 ps at SS (miss) | r19 sign-off runs, clock check |
-| Clock-pin slew | 60 ps at TT | 42.1 ps | 42.5 ps | r19 sign-off runs |
-| AXI clock | 500 MHz, divide-by-two of `clk`; trees within 30 ps | mean insertion 509.4 ps against 493.4 ps for `clk` at SS (16.0 ps), 23.4 ps apart at FF | 512.8 against 498.4 ps (14.4 ps), 22.9 ps at FF | r19 clock checks |
-| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r19 sign-off runs (`goals`) |
-| Static IR drop | 3% | 1.20% (7.59 mV) | 1.21% (7.64 mV) | r19 sign-off runs |
-| Power | from the workload | 81.49 mW at SS | 81.55 mW | r19 sign-off runs |
-| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r19 sign-off runs (`bench`, `goals`) |
-| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r19 sign-off runs |
-| DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r19 sign-off runs |
-| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,260 placed | 103,260 placed | r19 sign-off runs |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r19 sign-off runs, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r19 sign-off runs, CI |
-| Banned instances | none after the kit update | 1 (HB4xp67 SLVT) | 0 | r19, `make eco-checks` |
-| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r19, `make eco-checks` |
-| SLVT share | at most 28% of instances | 2.17% | 2.21% | r19, SLVT check |
-| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r19, floorplan check |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +13.2 ps, TT +154.3 ps, FF +217.8 ps | setup SS +6.0 ps, TT +149.8 ps, FF +213.6 ps | r20 sign-off runs |
+| Hold | every corner | func SS +14.6 ps, TT +12.2 ps, FF +6.7 ps | func SS +14.8 ps, TT +12.6 ps, FF +8.5 ps | r20 sign-off runs |
+| Scan shift | 100 MHz | setup +4.45 ns at SS, hold +6.7 ps at FF; all 16 chains shift through the final netlist | setup +4.44 ns at SS, hold +8.5 ps at FF; all 16 chains shift | r20 sign-off runs, scan shift simulation |
+| Slew | 0.32 ns | 0 pins over (worst 0.299 ns at SS) | 0 pins over (worst 0.3196 ns at SS) | r20 sign-off runs |
+| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 25.9 ps; worst port register -26.8 ps at SS | 26.6 ps; -27.5 ps at SS | r20 sign-off runs, clock check |
+| Clock-pin slew | 60 ps at TT | 42.8 ps | 43.0 ps | r20 sign-off runs |
+| AXI clock | 500 MHz, divide-by-two of `clk`; trees within 30 ps | mean insertion 486.9 ps against 486.8 ps for `clk` at SS (0.1 ps), 24.5 ps apart at FF | 490.7 against 492.4 ps (-1.7 ps), 23.8 ps at FF | r20 clock checks |
+| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r20 sign-off runs (`goals`) |
+| Static IR drop | 3% | 1.25% (7.85 mV) | 1.25% (7.90 mV) | r20 sign-off runs |
+| Power | from the workload | 81.51 mW at SS | 81.57 mW | r20 sign-off runs |
+| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r20 sign-off runs (`bench`, `goals`) |
+| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r20 sign-off runs |
+| DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r20 sign-off runs |
+| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,207 placed | 103,207 placed | r20 sign-off runs |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r20 sign-off runs, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r20 sign-off runs, CI |
+| Banned instances | none after the kit update | 1 (HB4xp67 SLVT) | 0 | r20, `make eco-checks` |
+| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r20, `make eco-checks` |
+| SLVT share | at most 28% of instances | 2.21% | 2.24% | r20, SLVT check |
+| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r20, floorplan check |
+
+`runs/signoff.csv` holds r19's recorded figures (`make signoff
+SIGNOFF_ARGS=--record` at commit d416a70, `runs/16-closure-r18-r19.rst`),
+against which r20's release bars compared r20's own within 2%.
 
 ## Tools
 
@@ -170,7 +171,7 @@ one of its own settings in `flow/route.mk` changes. Thread counts are pinned:
 `NUM_THREADS` (8 by default) for every stage but detailed routing, which runs
 alone on `ROUTE_THREADS` (14). Up to r15, runs did not repeat to the last
 digit (placement of r11 ended 27 um of wire away from r9's at the same 8
-threads). The cause that we found is scan stitching, which took the order
+threads). The cause found then was scan stitching, which took the order
 of flops at the same x from a Python set, and string hashing changes from
 one process to the next (the databases of r9 and r11 no longer exist, so
 that pair was not compared again). A repeat of r15's placement gave byte-identical databases up to
