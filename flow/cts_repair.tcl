@@ -29,7 +29,6 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 clear_notch
 detailed_placement
 connect_supplies
-optimize_mirroring
 check_placement
 
 estimate_parasitics -placement
@@ -40,4 +39,5 @@ report_clock_skew
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 elapsed $start
-write_db $build/7_cts.odb
+# Mirroring follows in a process of its own (flow/mirror.tcl).
+write_db $build/7_2_unmirrored.odb

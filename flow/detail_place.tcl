@@ -63,7 +63,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap,buffer,vt_swap"
 clear_notch
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # SUPPLIES
@@ -74,4 +73,5 @@ global_connect
 estimate_parasitics -placement
 report_stage detail_place
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-write_db $build/6_dpl.odb
+# Mirroring follows in a process of its own (flow/mirror.tcl).
+write_db $build/6_dpl_unmirrored.odb

@@ -87,10 +87,10 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_
 	@mkdir -p $(ECO_DIR)/reports
 	KIT_STEP=eco FROZEN_ODB=$(FROZEN_ODB) $(PNR_RUN) -log $(ECO_DIR)/eco.log eco/kit_eco.tcl
 
-$(eval $(call content_stamp,kit_gds,$(ECO_DIR)/6_final.odb flow/stream_gds.py,$(ROUTE_GDS) $(PNR_LEFS)))
+$(eval $(call content_stamp,kit_gds,$(ECO_DIR)/6_final.odb flow/stream_gds.py,$(ROUTE_GDS) $(PNR_LEFS) $(DIE_SIDE) $(NOTCH_CORNER)))
 $(ECO_DIR)/6_final.gds: $(BUILD)/stamps/kit_gds
 	$(PYTHON_EXE) flow/stream_gds.py $(ECO_DIR)/6_final.def $(ROUTE_GDS) --top $(DESIGN) \
-	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PNR_LEFS) --out $@ > $(ECO_DIR)/gds.log 2>&1; \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PNR_LEFS) --outline $(DIE_SIDE) $(NOTCH_CORNER) --out $@ > $(ECO_DIR)/gds.log 2>&1; \
 	  status=$$?; tail -5 $(ECO_DIR)/gds.log; exit $$status
 
 # Timing of each sign-off mode under the update, before and after the ECO

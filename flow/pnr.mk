@@ -109,9 +109,10 @@ $(PNR_DIR)/5_gpl.odb: $(BUILD)/stamps/gpl
 	$(PNR_PY) flow/scan_stitch.py $(PNR_DIR)/5_1_gpl.odb $@ $(PNR_DIR)/scan_chains.txt \
 	  > $(PNR_DIR)/5_2_stitch.log 2>&1; status=$$?; cat $(PNR_DIR)/5_2_stitch.log; exit $$status
 
-$(eval $(call content_stamp,dpl,$(PNR_DIR)/5_gpl.odb $(PNR_SETTINGS) flow/detail_place.tcl))
+$(eval $(call content_stamp,dpl,$(PNR_DIR)/5_gpl.odb $(PNR_SETTINGS) flow/detail_place.tcl flow/mirror.tcl))
 $(PNR_DIR)/6_dpl.odb: $(BUILD)/stamps/dpl
 	$(PNR_RUN) -log $(PNR_DIR)/6_dpl.log flow/detail_place.tcl
+	MIRROR_IN=$(PNR_DIR)/6_dpl_unmirrored.odb MIRROR_OUT=$@ $(PNR_RUN) -log $(PNR_DIR)/6_dpl_mirror.log flow/mirror.tcl
 
 # A global route of the placed database, for congestion and wire timing
 congestion: $(PNR_DIR)/6_dpl.odb flow/route_check.tcl

@@ -129,10 +129,29 @@ $(eval $(call content_stamp,tree,$(PNR_DIR)/6_dpl.odb flow/cts.tcl $(ROUTE_SETUP
 $(PNR_DIR)/7_1_tree.odb: $(BUILD)/stamps/tree
 	$(PNR_RUN) -log $(PNR_DIR)/7_1_tree.log flow/cts.tcl
 
-$(eval $(call content_stamp,cts,$(PNR_DIR)/7_1_tree.odb flow/cts_repair.tcl $(ROUTE_SETUP),\
+$(eval $(call content_stamp,cts,$(PNR_DIR)/7_1_tree.odb flow/cts_repair.tcl flow/mirror.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(SETUP_MARGIN_CTS) $(HOLD_MARGIN)))
 $(PNR_DIR)/7_cts.odb: $(BUILD)/stamps/cts
 	$(PNR_RUN) -log $(PNR_DIR)/7_2_repair.log flow/cts_repair.tcl
+	MIRROR_IN=$(PNR_DIR)/7_2_unmirrored.odb MIRROR_OUT=$@ $(PNR_RUN) -log $(PNR_DIR)/7_3_mirror.log flow/mirror.tcl
+
+# REPEATABILITY
+# The clock-tree repair stage, run twice more from this build's tree in
+# processes of their own, must write this build's 7_cts.odb byte for byte.
+.PHONY: repeat-cts
+repeat-cts: $(PNR_DIR)/7_1_tree.odb $(PNR_DIR)/7_cts.odb
+	@mkdir -p $(BUILD)/reports
+	for copy in a b; do \
+	  dir=$(BUILD)/repeat_cts/$$copy; rm -rf $$dir; mkdir -p $$dir; \
+	  ln -s $(abspath $(PNR_DIR)/7_1_tree.odb) $$dir/7_1_tree.odb; \
+	  PNR_DIR=$$dir $(PNR_RUN) -log $$dir/7_2_repair.log flow/cts_repair.tcl > /dev/null || exit 1; \
+	  MIRROR_IN=$$dir/7_2_unmirrored.odb MIRROR_OUT=$$dir/7_cts.odb $(PNR_RUN) -log $$dir/7_3_mirror.log \
+	    flow/mirror.tcl > /dev/null || exit 1; \
+	done
+	sha256sum $(PNR_DIR)/7_cts.odb $(BUILD)/repeat_cts/a/7_cts.odb $(BUILD)/repeat_cts/b/7_cts.odb \
+	  | tee $(BUILD)/reports/repeat_cts.txt
+	cmp $(BUILD)/repeat_cts/a/7_cts.odb $(BUILD)/repeat_cts/b/7_cts.odb
+	cmp $(PNR_DIR)/7_cts.odb $(BUILD)/repeat_cts/a/7_cts.odb
 
 $(eval $(call content_stamp,grt,$(PNR_DIR)/7_cts.odb flow/global_route.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_REPAIR) $(GRT_REPAIR_SLACK) \
@@ -168,10 +187,10 @@ $(eval $(call content_stamp,final,$(PNR_DIR)/9_swap.odb flow/finish.tcl $(ROUTE_
 $(PNR_DIR)/6_final.odb: $(BUILD)/stamps/final
 	$(PNR_RUN) -log $(PNR_DIR)/10_final.log flow/finish.tcl
 
-$(eval $(call content_stamp,gds,$(PNR_DIR)/6_final.odb flow/stream_gds.py,$(ROUTE_GDS) $(PNR_LEFS)))
+$(eval $(call content_stamp,gds,$(PNR_DIR)/6_final.odb flow/stream_gds.py,$(ROUTE_GDS) $(PNR_LEFS) $(DIE_SIDE) $(NOTCH_CORNER)))
 $(PNR_DIR)/6_final.gds: $(BUILD)/stamps/gds
 	$(PYTHON_EXE) flow/stream_gds.py $(PNR_DIR)/6_final.def $(ROUTE_GDS) --top $(DESIGN) \
-	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PNR_LEFS) --out $@ > $(PNR_DIR)/10_gds.log 2>&1; \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PNR_LEFS) --outline $(DIE_SIDE) $(NOTCH_CORNER) --out $@ > $(PNR_DIR)/10_gds.log 2>&1; \
 	  status=$$?; tail -5 $(PNR_DIR)/10_gds.log; exit $$status
 
 # HAND-OFF VIEWS

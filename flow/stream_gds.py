@@ -9,6 +9,8 @@ import klayout.db as db
 # Macros that ship without a layout stay empty cells
 ALLOW_EMPTY = re.compile(r"fakeram.*")
 
+BOUNDARY = (100, 0)
+
 # The DEF reader puts port shapes on datatype 251, which the DRC deck does not
 # read as metal, so they are copied to the drawing datatype of their layer.
 PIN_DATATYPE = 251
@@ -23,6 +25,7 @@ def parse_arguments():
     parser.add_argument("--lyt", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--outline", nargs=2, type=float, required=True, metavar=("DIE_SIDE", "NOTCH_CORNER"))
     return parser.parse_args()
 
 
@@ -187,6 +190,13 @@ def main():
         top.shapes(metal).insert(db.DBox(left, bottom, right, top_edge))
     print(f"runs with an explicit extension: {runs}, segment boxes added: {len(boxes)}")
 
+    # BOUNDARY
+    # The die stays the square, and the block's own outline, the square less
+    # its north-east notch, goes on the kit's BOUNDARY layer for the chip.
+    side, corner = args.outline
+    outline = [(0, 0), (side, 0), (side, corner), (corner, corner), (corner, side), (0, side)]
+    top.shapes(layout.layer(*BOUNDARY)).insert(db.DPolygon([db.DPoint(x, y) for x, y in outline]))
+
     # TOP CELL ONLY
     final = db.Layout()
     final.dbu = layout.dbu
@@ -211,7 +221,12 @@ def main():
         print("ERROR: no via cells, the LEF files were not found")
         errors += 1
 
-    final.write(args.out)
+    # The library's dates are left at zero, so that one database always
+    # streams to the same bytes.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    final.write(args.out, save)
     print(f"wrote {args.out}")
     return 1 if errors else 0
 
