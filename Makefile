@@ -75,6 +75,9 @@ include flow/route.mk
 include flow/checks.mk
 include flow/pictures.mk
 include flow/kit.mk
+include flow/abstract.mk
+include flow/models.mk
+include flow/power_table.mk
 
 # The placed database must have no unconstrained endpoint, no constraint that
 # matches nothing, no illegal macro and no unconnected supply.
@@ -111,7 +114,8 @@ early: $(PLACED_ODB)
 
 ci:
 	$(MAKE) test TEST_CHECKS=lock,design,bench,mutants,coverage
-	$(MAKE) check-reset-fanout check-placed check-placed-bad early check-floorplan check-floorplan-bad check-floorplan-outline-bad
+	$(MAKE) check-reset-fanout check-placed check-placed-bad early check-floorplan check-floorplan-bad check-floorplan-outline-bad \
+	  check-abstract-cases
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures; SIGNOFF_ARGS=--release applies the release bars, which
@@ -131,16 +135,17 @@ ECO_SIGNOFF_CONFIG ?= signoff/campion_mwpm_eco.toml
 .PHONY: signoff-frozen signoff-eco
 
 signoff: all
-	$(MAKE) -k -j2 signoff-frozen signoff-eco
+	$(MAKE) -k -j2 signoff-frozen signoff-eco; status=$$?; \
+	  $(MAKE) -k check-models check-models-bad sram-power-table worst-paths || status=1; exit $$status
 
 signoff-frozen:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) checks check-reset-fanout || status=1; exit $$status
+	  $(MAKE) -k checks check-reset-fanout check-abstract-frozen check-abstract-square || status=1; exit $$status
 
 signoff-eco:
 	$(MAKE) eco-all; status=$$?; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) eco-checks || status=1; exit $$status
+	  $(MAKE) -k eco-checks check-abstract-eco || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff

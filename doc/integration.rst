@@ -221,41 +221,35 @@ VSS    1.25 (r20)
 SRAM power
 ~~~~~~~~~~
 
-The IR analysis gives each macro the fixed power that the block's sign-off
-limits set, and the kit's Liberty gives less. The SRAM views are
-typical-only (``tt_1.0_25.0``, 0.7 V, 25 C). Timing through the macros
-therefore carries a 10% derate, and every figure that rests on them is an
-estimate. The workload run is the sign-off power check of run r20 on the
-bench's sustained workload, with Liberty's power for the macros' own
-activity. Its block total adds the limits' macro power to that.
+The chip budgets the macro power of the specification, 5 mW for each bank
+and 8 mW for the queue, 48 mW for the nine. The IR analysis of the block
+uses the same figures. The sign-off power check adds them to the power that
+the kit's macro views give on the workload, so its block total counts the
+macros twice. Without the views' share, the block takes the specification's
+48 mW and about 8.1 mW of standard cells, or about 56 mW at SS.
 
-=================== ===== ==================== ================ =============
-Macro               Count Used for IR analysis Liberty, worst   Workload run
-                          (mW each)            case (mW each)   (mW each)
-=================== ===== ==================== ================ =============
-``fakeram_256x64``  8     5                    3.78             2.82
-``fakeram7_64x256`` 1     8                    6.25             2.82
-All nine macros           48                   36.5
-=================== ===== ==================== ================ =============
+The SRAM power table (``doc/sram_power.rst``) gives every part of each macro
+on the workload run: its reads and writes per cycle, the clock, enable and
+leakage parts that the power check counts, the address and data part that
+it leaves out, and the bound of one access in every cycle. ``make
+sram-power-table`` generates it from the power check's own report. The
+views are typical-only (``tt_1.0_25.0``, 0.7 V, 25 C), so timing through the
+macros carries a 10% derate and every figure that rests on the views is an
+estimate.
 
-The Liberty figures are printed by ``python3 scripts/sram_power.py``, which
-reads the two views of the installed kit. They rest on these values of the
-views:
-
-- Leakage of 128.9 uW for each macro (``leakage_power_unit`` is 1 uW).
-- 1.345 pJ on each edge of the clock pin. The capacitance unit of 1 pF and
-  the voltage unit of 1 V make the energy unit 1 pJ. The clock table has no
-  read or write condition, and a read and a write cost the same.
-- 0.013 pJ for each transition of every other input pin, with the same value
-  for ``wd_in`` in reads and in writes.
-- Every table holds the same value at both input slews. The script takes the
-  largest entry, which bounds any slew.
-
-The worst case is one access in every 1 ns cycle, which takes both clock
-edges, plus one transition of every input bit (74 on a bank, 264 on the
-queue) and the leakage. The bank's 3.78 mW is 2.69 mW of clock, 0.96 mW of
-inputs and 0.13 mW of leakage. The queue's 6.25 mW carries 3.43 mW of
-inputs, because its data bus is 256 bits wide.
+A bank and the queue read alike on the workload, 2.82 mW each, because the
+two kit views carry the same power values and the clock dominates them. Each
+view has 1.345 pJ on each edge of the clock pin with no condition on
+``ce_in``, 0.013 pJ for each transition of every other input and 128.9 uW
+of leakage. The clock pin of every macro toggles in every cycle, accessed or
+not, so each macro takes 2.690 mW of clock power, and the leakage brings it
+to 2.82 mW. The banks are enabled in about 3% of cycles and the queue in
+about 2%, so the input part is small. The power check counts the internal
+power of the scalar pins ``ce_in`` and ``we_in`` (about 0.5 uW a macro) and
+leaves out the tables of the ``addr_in`` and ``wd_in`` buses, which would
+add about 12 uW a bank and 8 uW on the queue. The table's generator fails
+when the check's macro power is no longer the clock part, the enable part
+and the leakage.
 
 Frozen and ECO designs
 ----------------------
@@ -308,7 +302,185 @@ SDC of each mode (``func``, ``shift``) and a Liberty timing model at the
 slow, typical and fast corners. The kit has one set of extraction rules, so
 the three SPEF files are the same extraction under each corner's name.
 
-The LEF abstract is the square bounding box, and it covers every layer that
-the block uses with an obstruction over the whole box, the notch included.
-The chip must cut those obstructions back to the L before it places the
-greedy decoder in the notch.
+The LEF abstract keeps the square of the database as its SIZE, 237.6 by
+237.6 um with the origin at the die's south-west corner, and its
+obstructions cover the L alone. Each obstructed layer carries the two
+rectangles (0, 0) to (237.6, 118.8) and (0, 118.8) to (118.8, 237.6). These
+layers are M1 to M9, the pad layer and the six Vt implant layers, the set
+that the square abstract of release 1.0 obstructed over the whole box. The
+pins are written as before: the 676 signal pins on M4 and M5, and the
+``VDD`` and ``VSS`` straps on M9. No shape of the block lies in the notch.
+``make check-abstract`` fails on any shape in the notch and on any of these
+layers whose obstructions leave part of the L open, and ``make
+check-abstract-square`` shows it failing on the square abstract written
+from the same database.
+
+The kit's technology LEF has its OVERLAP layer commented out, so the
+abstract cannot carry the outline as an overlap polygon. A tool that reads
+the abstract sees a 237.6 um square whose north-east quarter is free on
+every layer, and the greedy decoder is placed in that quarter. A chip-level
+check that compares the SIZE boxes of neighbouring blocks reports the two as
+overlapping, and must read the obstructions instead. The GDS carries the L
+itself on the kit's BOUNDARY layer (100/0), beside the square die area
+(235/0).
+
+Timing models
+-------------
+
+Each design (frozen and ECO) is handed over with three Liberty models of the
+functional mode, one for each corner: slow (SS, 0.63 V, 100 C), typical (TT)
+and fast (FF). Each model is written by ``write_timing_model`` in a session
+that loads only its own corner, from the routed database and its SPEF. The
+kit has one set of extraction rules, so every corner reads the same
+extraction.
+
+The model is written from the functional SDC without its input drivers,
+without clock uncertainty and without derates. The chip applies its own
+drivers and uncertainty, and a driver on the clock port would be counted
+into every arc. ``write_timing_model`` leaves the derates out of every arc in
+any case, so the arcs it writes are nominal. The block's own OCV is then
+added to them port by port, as described below.
+
+Each model carries:
+
+* a setup and a hold constraint on every timed input, against the rising
+  edge of ``clk`` or ``axi_clk`` at the block's pin, as scalars (the model
+  assumes an ideal edge at the input), with the block's OCV added;
+* a clock-to-output arc on every timed output, as a table over the load
+  from 1.44 fF to 92 fF, which holds the block's clock tree, the register
+  and the output path, with the block's OCV added;
+* ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock
+  pins, the shortest and longest nominal insertion delay from the pin to a
+  register;
+* the input pin capacitance of each port, and on each output the
+  capacitance of the block's own net, which the chip adds to its load. The
+  supply ports appear as plain inputs.
+
+The scan enable and scan mode inputs are held at 0, so the model has no arc
+on them. The AXI4-Lite inputs that no register reads (``s_axi_araddr[1:0]``,
+``s_axi_awaddr[1:0]``, ``s_axi_arprot``, ``s_axi_awprot`` and
+``s_axi_wstrb``) have no arc either, nor do the outputs
+``corr_data[95:92]``, which no register drives. Output hold is not modelled. Each
+output arc has one table, the late one, so the chip must not read output
+hold from the model.
+
+Beside each model, a file gives, for each clock, the register that the port
+budgets count from and its nominal early and late latency after the clock
+pin. At SS these are 368.6 ps and 383.8 ps for ``clk`` and 471.2 ps and
+483.2 ps for ``axi_clk``. The chip places the budgets of the Campion-MWPM
+specification from its own clock at the block's pin plus these latencies.
+
+Block OCV in the model
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the same session that writes a model, flat timing of the routed
+database is run twice, both times with the sign-off input drivers: once
+nominal and once with the derates of the functional SDC. For each port,
+the slack lost to the derates (nominal slack less derated slack) is the
+block's internal OCV on that port. It is measured for input setup, input
+hold and output setup, and added to every value of that port's setup
+constraints, hold constraints and clock-to-output delays. The nominal model
+is kept beside the annotated one as an intermediate.
+
+At SS the OCV is 4 to 64 ps on input setup, about 50 ps on input hold and
+6 to 15 ps on output setup. It includes the derate of the budget's
+reference register, which is why the latency file is nominal. The 10%
+derate of the SRAM macros, which stands in for their missing slow and fast
+views, is carried in the same way where a port path meets a macro.
+
+The chip must not apply its own cell or net derate to the model's instance,
+because the model already carries the block's OCV. It applies its own clock
+uncertainty, and its derates to its own cells and wires as usual.
+
+Hold constraints and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow model gives ``prob_data[0]`` a hold constraint of 279 ps after
+``clk`` at the pin (277 ps for a falling input), of which 54 ps is the
+block's OCV. The input must therefore hold its value for 279 ps after the
+clock edge reaches the block's ``clk`` pin. This is met by the block's own
+clock insertion delay. The chip builds its tree to the block's registers,
+with the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs as the
+latency behind the pin, so the edge reaches the block's pin about one
+insertion delay before it reaches the chip's own registers. A chip register
+that launches ``prob_data[0]`` is clocked near the block's mean arrival, so
+its data reaches the pin about 369 ps (the early latency at SS) after the
+edge at the pin, before any wire or cell delay. This is about 90 ps past
+the hold constraint, and the model check gives ``prob_data[0]`` the same
+hold slack as flat timing within 2 ps. A chip that clocks the block's pin
+late, for example by balancing the pin itself against its own registers and
+ignoring the clock-tree-path arcs, would see every hold constraint of this
+size as a real miss.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``axi_rst_n`` are timed in the functional SDC by a
+``set_max_delay`` from the port that ignores clock latency, and have no hold
+check. ``write_timing_model`` turns this into a setup constraint against the
+clock, which differs from the exception by the whole clock latency (290 to
+490 ps at SS). The model's reset arcs must therefore not be used. The chip
+times both resets from the block's netlist and SPEF views with the
+functional SDC view, where the ``set_max_delay`` applies as written. The
+model check lists both resets as left out, with this reason.
+
+Shift mode
+~~~~~~~~~~
+
+No model is given for scan shift. Shift holds ``scan_en`` and
+``scan_mode`` at 1, which opens the scan chains, bypasses the reset
+synchronizers and forces every clock gate on, so its arcs differ from the
+functional ones throughout. The chip times shift mode from the block's
+netlist and SPEF views with the shift-mode SDC view, where the chains'
+hold at the port registers is the check that matters at 100 MHz.
+
+Model check and tolerance
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model check places each annotated model alone in a wrapper with the
+same ports, reads the functional SDC as the chip would apply it (clocks,
+30 ps setup and 8 ps hold uncertainty, BUFx2 drivers, 5 fF loads and
+budgets), takes the derates off again and moves each budget to the block's
+pin by the latency file. It compares, port by port, the worst input setup,
+input hold and output setup slack with flat timing of the same database and
+SPEF at the same corner under the sign-off SDC, derates included. Slacks on
+both sides come from path queries, so a port that no constrained path
+reaches is untimed on both sides, and a port timed on one side only fails.
+The table gives the worst slack of each port group on each side.
+
+Once both sides carry the same OCV, the difference left for a port has
+four sources:
+
+* Load interpolation. The 5 fF load plus the block's net lies between two
+  table points. The slope of the tables changes by at most 0.3 ps/fF across
+  such an interval, so linear interpolation is within 0.2 ps.
+* Input slew. The model assumes an ideal edge at each input, while the
+  BUFx2 driver gives about 12 ps at SS. The first cell behind the port
+  changes its delay by at most 0.3 ps per ps of input slew, which gives up
+  to 3.5 ps at SS and 2.5 ps at TT and FF.
+* Clock-pin slew. The BUFx2 driver gives the ``clk`` pin a 180 ps edge in
+  flat timing, while the model's arcs and latencies assume an ideal one.
+  The root buffer is shared by every register, so the change cancels
+  between a check and the budget's reference register, and only the
+  difference between their first branches remains, about 1 ps.
+* Rounding of each figure to 0.01 ps, twice.
+
+The tolerance is the sum, rounded up: 6 ps at SS and 4 ps at TT and FF.
+
+Status
+~~~~~~
+
+The model check fails, and the run records give its tables. In run r21,
+on the frozen design at SS, 347 outputs and 9 inputs lie beyond the
+tolerance. The model's output slack is worse than flat timing by 10 to 14 ps
+on the data outputs and by up to 30 ps on ``scan_out``. The same difference
+appears with both sides nominal (13 ps at SS on ``corr_data[0]``), so it
+does not come from the OCV. On ``corr_data[0]`` the model's clock-to-output
+arc at the 10.8 fF load is 531.1 ps at SS, while flat timing gives 521.5 ps
+from the clock port to the output. The cause of this difference in
+``write_timing_model``'s output arcs is not found. The inputs beyond the
+tolerance are ``corr_ready`` and seven ``scan_in`` bits, optimistic in the
+model by 6.8 to 7.5 ps of setup at SS, and ``scan_in[15]``, by 17.3 ps of
+setup and 13.5 ps of hold, more than the input slew explains. Until both
+are resolved, the chip must take output timing, and the inputs beyond the
+tolerance, from the netlist and SPEF views.

@@ -196,7 +196,8 @@ $(PNR_DIR)/6_final.gds: $(BUILD)/stamps/gds
 # HAND-OFF VIEWS
 # The Liberty is written one corner a session, from a copy of the functional
 # SDC without set_driving_cell, which write_timing_model would count into
-# every arc.
+# every arc, and without clock uncertainty. The model carries the block's
+# OCV port by port (flow/views.tcl).
 # The kit has one set of extraction rules, so the SPEF of each corner is the
 # same extraction under the corner's name.
 VIEW_CORNERS ?= SS TT FF
@@ -221,11 +222,11 @@ $(2)/$(DESIGN)_%.sdc: $(1)/6_final.odb constraints/%.sdc flow/views.tcl $(ROUTE_
 	PNR_DIR=$(1) VIEWS_DIR=$(2) ROUTE_CORNERS=slow VIEW_STEP=sdc VIEW_MODE=$$* PNR_SDC=constraints/$$*.sdc \
 	  $(PNR_RUN) -log $(2)/sdc_$$*.log flow/views.tcl
 
-$(2)/model.sdc: constraints/func.sdc
+$(2)/model.sdc: constraints/func.sdc flow/model_sdc.py
 	@mkdir -p $$(@D)
-	sed '/set_driving_cell/d' $$< > $$@
+	python3 flow/model_sdc.py $$< $$@
 
-$(2)/$(DESIGN)_%.lib: $(1)/6_final.odb $(2)/model.sdc flow/views.tcl $(ROUTE_SETUP)
+$(2)/$(DESIGN)_%.lib: $(1)/6_final.odb $(2)/model.sdc flow/views.tcl flow/port_slack.tcl flow/model_ocv.py $(ROUTE_SETUP)
 	PNR_DIR=$(1) VIEWS_DIR=$(2) ROUTE_CORNERS=$$* VIEW_STEP=liberty PNR_SDC=$(2)/model.sdc \
 	  $(PNR_RUN) -log $(2)/liberty_$$*.log flow/views.tcl
 endef

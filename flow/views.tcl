@@ -10,15 +10,84 @@ load_constraints
 
 # LIBERTY
 # One corner a session, from an SDC without set_driving_cell, which the
-# model would otherwise count into every arc.
+# model would otherwise count into every arc, and without clock uncertainty,
+# which the chip applies (flow/model_sdc.py).
+proc sdc_commands {file command} {
+  set channel [open $file]
+  set found {}
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq $command} { lappend found $line }
+  }
+  close $channel
+  if {![llength $found]} { error "$file has no $command" }
+  return $found
+}
+
 if {$::env(VIEW_STEP) eq "liberty"} {
   report_corners $corners
-  write_timing_model -library_name ${design}_$corners -cell_name $design $views/${design}_$corners.lib
+  source flow/port_slack.tcl
+  set clocks {}
+  foreach clock [all_clocks] { lappend clocks [get_name $clock] }
+  set derates [sdc_commands $::env(PNR_SDC) set_timing_derate]
+  unset_timing_derate
+  sta::worst_slack_cmd max
+
+  # The port budgets count from the register that the SDC chose for each
+  # clock. Its nominal early and late latency, in ps, goes beside the model,
+  # because the chip adds it to its own clock at the block's pin to place
+  # the budgets. The derates' share of it is in the port's OCV. The clock
+  # ports have no driver here, so the latency counts from the pin.
+  set latency [open $views/${design}_$corners.latency w]
+  foreach name [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $name -> clock register
+    set vertex [lindex [$::clock_arrival::chosen($name) vertices] 0]
+    set figures {}
+    foreach side {min max} {
+      set times [::clock_arrival::edges $vertex rise $side]
+      lappend figures [format %.2f [sta::time_sta_ui [dict get $times [list $clock $corners rise]]]]
+    }
+    puts $latency "$clock $register [join $figures]"
+  }
+  close $latency
+  write_timing_model -library_name ${design}_$corners -cell_name $design $views/${design}_${corners}_nominal.lib
+
+  # write_timing_model leaves the derates out of every arc. The block's own
+  # OCV is therefore measured per port, as the slack lost to the derates
+  # with the sign-off drivers, and added to that port's arcs
+  # (flow/model_ocv.py). The drivers come last because they would enter the
+  # model and the latencies.
+  foreach command [sdc_commands constraints/func.sdc set_driving_cell] { eval $command }
+  set nominal [port_slack_table $clocks]
+  foreach command $derates { eval $command }
+  set derated [port_slack_table $clocks]
+  set ocv [open $views/${design}_$corners.ocv w]
+  foreach row_derated $derated row_nominal $nominal {
+    lassign $row_derated name direction setup hold
+    lassign $row_nominal nominal_name nominal_direction nominal_setup nominal_hold
+    if {$name ne $nominal_name} { error "port $name derated and $nominal_name nominal" }
+    set figures {}
+    foreach derated_value [list $setup $hold] nominal_value [list $nominal_setup $nominal_hold] {
+      if {($derated_value eq "untimed") != ($nominal_value eq "untimed")} {
+        error "$name is timed with or without the derates only"
+      }
+      lappend figures [expr {$derated_value eq "untimed" ? "untimed" : [format %.2f [expr {$nominal_value - $derated_value}]]}]
+    }
+    puts $ocv "PORT $name $direction [join $figures]"
+  }
+  close $ocv
+  exec python3 flow/model_ocv.py $views/${design}_${corners}_nominal.lib $views/${design}_$corners.ocv \
+    $views/${design}_$corners.lib >@ stdout 2>@ stderr
 }
 
 # ABSTRACT AND NETLISTS
 if {$::env(VIEW_STEP) eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  # The bloated abstract covers the whole square on each layer, the notch
+  # too, and the chip places another block there, so the notch is cut out of
+  # the obstructions. The pins are copied as written.
+  write_abstract_lef -bloat_occupied_layers $views/${design}_square.lef
+  exec python3 flow/abstract_lef.py $views/${design}_square.lef $views/$design.lef \
+    --notch-corner $::env(NOTCH_CORNER) --die-side $::env(DIE_SIDE) >@ stdout 2>@ stderr
+  file delete $views/${design}_square.lef
   write_verilog -remove_cells {FILLER* TAPCELL*} $views/$design.v
   write_verilog -include_pwr_gnd $views/${design}_physical.v
 }

@@ -195,3 +195,9 @@ r20 is ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of commit
 512d5c9, the release run, with r18's row definitions. Its final rows are
 the two sign-off runs under the release bars (both SIGNOFF PASS); the ECO
 row's area is the final database's after the ECO's Vt swaps.
+
+r21 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
+2d1ca1c, with the locked limits beside the clone and r18's row
+definitions. Mirroring now runs in processes of its own, and r21's
+databases are r18's up to the first route and give r20's final figures
+(``runs/18-record-r21.rst``).

@@ -22,112 +22,119 @@ final database of r20.
 
 ## Status
 
-**Release 1.0 is commit 512d5c9.** Run r20 is `make signoff
-SIGNOFF_ARGS=--release` in a fresh clone of that commit with an empty build
-folder, 2 h 25 min (`runs/17-release-r20.rst`). Under the release bars,
-which compare the figures with r19's record in `runs/signoff.csv`:
+**Release 1.0.1 is built by run r22**, `make signoff
+SIGNOFF_ARGS=--release` from a fresh clone of its release commit; its
+record is added when the run ends. Until then the figures below are those
+of run r21, `make signoff SIGNOFF_ARGS=--record` from a fresh clone of
+commit 2d1ca1c with the locked limits beside the clone, 2 h 50 min
+(`runs/18-record-r21.rst`), which renewed `runs/signoff.csv`.
+
+| Version | Commit | Run | What changed |
+| --- | --- | --- | --- |
+| 1.0 | 512d5c9 | r20 | First release: both designs sign off under the release bars |
+| 1.0.1 | the release commit of r22 | r22 | One commit builds one database: mirroring in a process of its own, GDS without dates and with the L on BOUNDARY; the abstract is the L; timing models carry the block's OCV and are checked against flat timing; SRAM power table by part |
+
+Release 1.0 stays buildable from commit 512d5c9. Its clock-tree repair
+stage can take either branch of the mirroring tie described below, so two
+builds of that commit can differ.
+
+In r21:
 
 - Frozen design: `SIGNOFF PASS campion_mwpm: 28 passed; not applicable:
-  lock, frozen, antenna, rebuilt, levels, faults`.
+  frozen, antenna, rebuilt, levels, faults, record`, with the lock compared.
 - ECO design: `SIGNOFF PASS campion_mwpm_eco: 29 passed; not applicable:
-  lock, antenna, rebuilt, levels, faults`.
-- Every project check passes on both: four-state reset run, reset fanout,
-  floorplan and starting utilization, clock trees after the tree stage,
-  the clock check on the final databases at SS and FF, SLVT share, scan
-  shift through all 16 chains, and for the ECO no banned instance, the 9
-  macros and 676 pins exactly as frozen.
-- `make signoff` ended without an error, and `signoff/pending` is empty.
+  antenna, rebuilt, levels, faults, record`.
+- Every project check of commit 2d1ca1c passes on both designs.
 
-Not applicable, with sign-off's reasons: `lock`, since the release clone
-has no locked copy beside it to compare with (`signoff lock` in the working
-checkout of the same files reads `LOCK PASS`); `antenna`, since the kit
-has no antenna rules; `rebuilt` and `faults`, since none is listed;
-`levels`, since no macro is a hardened block; and `frozen` in the frozen
-design's own configuration, which freezes nothing.
+Not applicable, with sign-off's reasons: `antenna`, since the kit has no
+antenna rules; `rebuilt` and `faults`, since none is listed; `levels`,
+since no macro is a hardened block; `frozen` in the frozen design's own
+configuration, which freezes nothing; and `record` in a record run.
 
-Closed, each shown by run r20 unless named:
+Closed:
 
-- The frozen design signs off in one `make signoff` from a clean checkout
-  on the 237.6 um outline, the 4.32 um step nearest 46% for the frozen
-  netlist (46.1%); the floorplan check fails on the old 233.28 um outline
-  (`runs/13-outline-calibration-r15-r16.rst`).
-- The estimate that repair sees before detailed routing is calibrated per
-  layer against extraction (r16: first route +19.7 ps against -1.3 ps
-  estimated; r19: +2.4 ps against +10.6 ps).
-- Electrical: r14's slew pins, r17's AXI input slews (the input buffers now
-  stand at their pins) and r18's clock-gate enable (the reroute repair's
-  30% slew margin) are closed: no pin over the limit at any corner.
-- Clock-pin slew 42.8 ps at TT (limit 60; r17: 64.4), since each SRAM has a
-  clock leaf of its own; the trees' balance 0.1 ps at SS and 24.5 ps at FF
-  (limit 30; r17: 35.0) after the axi_clk root buffers' Vt balance.
-- Port registers: the post-route port-leaf swap of 6083c0b left none past
-  30 ps of the clock's mean (worst -26.8 ps at SS; r19: -32.2 ps).
-- Hold is positive at every corner (+6.7 ps at FF), and sign-off's port skew
-  is 25.9 ps of its 50 ps.
-- Latency is measured at its worst: 50 cycles for eight problems that need
-  three predecoder rounds (limit 50).
-- Mutants: the default draw catches 29 of 30 and 19 of 20, the `--seed 2`
-  draw 28 of 30 and 20 of 20; the four survivors are answered in
-  `doc/verification.rst`.
-- The kit-update ECO keeps the macros and all 676 pins as frozen and leaves
-  no banned instance; in r20 it replaced one banned cell and closed by 34
-  Vt swaps, with no cell added and no net rerouted (r18: 13 buffers and 22
-  nets rerouted).
-- CI passes on a fresh clone with an empty HOME: 962 s at commit 512d5c9.
+- Reproducibility. `optimize_mirroring` breaks ties between nets of equal
+  half-perimeter in the order of a hash table keyed by the nets' addresses,
+  and in the process that had placed and repaired the design those
+  addresses followed the repair threads. Runs r18 and r19 mirrored two
+  abutting clock delay buffers of one input in opposite ways. Mirroring now
+  runs in a process that has only read the database, after detailed
+  placement and after clock-tree repair (`flow/mirror.tcl`). `make
+  repeat-cts` on r21's tree ran the clock-tree repair stage twice more,
+  each in processes of its own, and both wrote r21's `7_cts.odb` byte for
+  byte. r21's placed, clock-tree, global-route and first routed databases
+  are byte-identical to r18's, and its final frozen figures are r20's. The
+  GDS is now written with zero library dates, since KLayout otherwise
+  writes the time of the stream into its header. The byte comparison of
+  the record and release builds (`scripts/compare_builds.sh`) is given
+  when r22 ends.
+- The LEF abstract is the L. Its obstructions cover the die less the notch
+  on M1 to M9, the pad layer and the six Vt layers, and no obstruction or
+  pin lies in the notch. `make check-abstract` passes on both designs'
+  abstracts in `make signoff`, and fails on the square abstract that
+  release 1.0's flow writes from the same database (`make
+  check-abstract-square`) and on ten hand-written cases in CI. The GDS
+  carries the L on the kit's BOUNDARY layer.
+- The SRAM power table (`doc/sram_power.rst`) is generated from the power
+  check's report, with each macro's clock, enable, address and data, and
+  leakage parts and its reads and writes per cycle. A bank and the queue
+  read alike because the two kit views carry the same power values and the
+  clock part dominates; the power check counts no internal power on the
+  address and data buses. The chip budgets the specification's 48 mW for
+  the nine macros (Integration notes, section SRAM power).
+- The port register, clock, electrical and hold items closed in release
+  1.0 stay closed (r21's frozen figures equal r20's).
 
 Open:
 
-- Reproducibility: the databases of r18 and r19 are byte-identical up to the
-  tree stage and differ from the clock-tree repair stage on, with the same
-  stage figures. The cause is found but not removed: the repair stage's
-  `optimize_mirroring` breaks ties between nets of equal half-perimeter in
-  the order of a hash table keyed by the nets' memory addresses, and those
-  addresses depend on what the process allocated before. The two databases
-  differ in only two abutting clock delay buffers (`delaybuf_10_clk` and
-  `delaybuf_11_clk`), either of which, mirrored, shortens the same net. On
-  the database written just before mirroring in a probe of the stage,
-  six separate mirroring runs (three with address randomization off) gave
-  one result, r18's; the stage itself, run in the probe, gave r19's. r20
-  took r18's branch, and its clock-tree, global-route and first routed
-  databases are byte-identical to r18's (`runs/17-release-r20.rst`,
-  Reproducibility). Mirroring in a process that has only read the database
-  would remove the difference; the flow does not do so, since the change
-  would move every later database of the release.
+- The Liberty model check (`make check-models`) fails at all three corners
+  on both designs. The models now carry the block's OCV port by port,
+  since `write_timing_model` leaves the derates out of every arc, and the
+  inputs meet the tolerance at TT and FF. The clock-to-output arcs are 10
+  to 14 ps slower than flat timing at SS (up to 30 ps on `scan_out`), with
+  both sides nominal too, and the cause inside the model writer is not
+  found. Nine inputs at SS are up to 17 ps optimistic. The integration notes
+  tell the chip to take output timing, and those inputs, from the netlist
+  and SPEF views. Two attempts were made (nominal models; models with the
+  block's OCV), and the failing case (one arc moved by 50 ps) fails as it
+  must.
+- The sign-off power total adds the specification's macro power to the
+  macro views' own, so its 81.5 mW counts the macros twice; the block with
+  the specification's macro power takes about 56 mW.
 
 ## Targets
 
-Figures are from run r20 (`make signoff SIGNOFF_ARGS=--release`, a fresh
-clone of commit 512d5c9), from each design's own sign-off run, the ECO's
+Figures are from run r21 (`make signoff SIGNOFF_ARGS=--record`, a fresh
+clone of commit 2d1ca1c), which equal r20's, from each design's own sign-off run, the ECO's
 under the updated extraction rules, and from the project's checks in the
 same run. Figures that rest on the SRAM macros' typical-only Liberty are
 estimates.
 
 | Target | Limit | Frozen design | ECO design | Source |
 | --- | --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +13.2 ps, TT +154.3 ps, FF +217.8 ps | setup SS +6.0 ps, TT +149.8 ps, FF +213.6 ps | r20 sign-off runs |
-| Hold | every corner | func SS +14.6 ps, TT +12.2 ps, FF +6.7 ps | func SS +14.8 ps, TT +12.6 ps, FF +8.5 ps | r20 sign-off runs |
-| Scan shift | 100 MHz | setup +4.45 ns at SS, hold +6.7 ps at FF; all 16 chains shift through the final netlist | setup +4.44 ns at SS, hold +8.5 ps at FF; all 16 chains shift | r20 sign-off runs, scan shift simulation |
-| Slew | 0.32 ns | 0 pins over (worst 0.299 ns at SS) | 0 pins over (worst 0.3196 ns at SS) | r20 sign-off runs |
-| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 25.9 ps; worst port register -26.8 ps at SS | 26.6 ps; -27.5 ps at SS | r20 sign-off runs, clock check |
-| Clock-pin slew | 60 ps at TT | 42.8 ps | 43.0 ps | r20 sign-off runs |
-| AXI clock | 500 MHz, divide-by-two of `clk`; trees within 30 ps | mean insertion 486.9 ps against 486.8 ps for `clk` at SS (0.1 ps), 24.5 ps apart at FF | 490.7 against 492.4 ps (-1.7 ps), 23.8 ps at FF | r20 clock checks |
-| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r20 sign-off runs (`goals`) |
-| Static IR drop | 3% | 1.25% (7.85 mV) | 1.25% (7.90 mV) | r20 sign-off runs |
-| Power | from the workload | 81.51 mW at SS | 81.57 mW | r20 sign-off runs |
-| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r20 sign-off runs (`bench`, `goals`) |
-| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r20 sign-off runs |
-| DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r20 sign-off runs |
-| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,207 placed | 103,207 placed | r20 sign-off runs |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r20 sign-off runs, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r20 sign-off runs, CI |
-| Banned instances | none after the kit update | 1 (HB4xp67 SLVT) | 0 | r20, `make eco-checks` |
-| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r20, `make eco-checks` |
-| SLVT share | at most 28% of instances | 2.21% | 2.24% | r20, SLVT check |
-| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r20, floorplan check |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +13.2 ps, TT +154.3 ps, FF +217.8 ps | setup SS +6.0 ps, TT +149.8 ps, FF +213.6 ps | r21 sign-off runs |
+| Hold | every corner | func SS +14.6 ps, TT +12.2 ps, FF +6.7 ps | func SS +14.8 ps, TT +12.6 ps, FF +8.5 ps | r21 sign-off runs |
+| Scan shift | 100 MHz | setup +4.45 ns at SS, hold +6.7 ps at FF; all 16 chains shift through the final netlist | setup +4.44 ns at SS, hold +8.5 ps at FF; all 16 chains shift | r21 sign-off runs, scan shift simulation |
+| Slew | 0.32 ns | 0 pins over (worst 0.299 ns at SS) | 0 pins over (worst 0.3196 ns at SS) | r21 sign-off runs |
+| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 25.9 ps; worst port register -26.8 ps at SS | 26.6 ps; -27.5 ps at SS | r21 sign-off runs, clock check |
+| Clock-pin slew | 60 ps at TT | 42.8 ps | 43.0 ps | r21 sign-off runs |
+| AXI clock | 500 MHz, divide-by-two of `clk`; trees within 30 ps | mean insertion 486.9 ps against 486.8 ps for `clk` at SS (0.1 ps), 24.5 ps apart at FF | 490.7 against 492.4 ps (-1.7 ps), 23.8 ps at FF | r21 clock checks |
+| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r21 sign-off runs (`goals`) |
+| Static IR drop | 3% | 1.25% (7.85 mV) | 1.25% (7.90 mV) | r21 sign-off runs |
+| Power | from the workload | 81.51 mW at SS | 81.57 mW | r21 sign-off runs |
+| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r21 sign-off runs (`bench`, `goals`) |
+| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r21 sign-off runs |
+| DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r21 sign-off runs |
+| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,207 placed | 103,207 placed | r21 sign-off runs |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r21 sign-off runs, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r21 sign-off runs, CI |
+| Banned instances | none after the kit update | 1 (HB4xp67 SLVT) | 0 | r21, `make eco-checks` |
+| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r21, `make eco-checks` |
+| SLVT share | at most 28% of instances | 2.21% | 2.24% | r21, SLVT check |
+| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r21, floorplan check |
 
-`runs/signoff.csv` holds r19's recorded figures (`make signoff
-SIGNOFF_ARGS=--record` at commit d416a70, `runs/16-closure-r18-r19.rst`),
-against which r20's release bars compared r20's own within 2%.
+`runs/signoff.csv` holds r21's recorded figures (`runs/18-record-r21.rst`),
+against which the release run compares its own.
 
 ## Tools
 
@@ -163,6 +170,10 @@ the others are present.
 | `make kit-update` | Reads the installed kit and writes the kit update into `build/campion_mwpm_eco/kit`: banned cells, replacements, extraction rules and layer RC with M2 to M4 capacitance raised by 10% |
 | `make eco-all` | The kit-update ECO on the frozen database (`make eco-kit`), its GDS, its timing before and after under the update (`kit-timing`), one net compared under both rules (`kit-net-cap`), and its hand-off views (`eco-views`) |
 | `make eco-checks` | Banned instances, macros and pin table against the frozen database, each with its failing case, and the SLVT, scan and clock checks on the ECO database |
+| `make check-abstract`, `check-abstract-square` | The abstract check on both designs' LEF views (obstructions over the L on every used layer, no shape in the notch), and its failing case on the square abstract written from the same database |
+| `make check-models`, `check-models-bad` | Each Liberty model in a one-instance wrapper against flat timing of its database and SPEF, three corners and both designs, and its failing case on a model with one arc moved by 50 ps |
+| `make sram-power-table`, `worst-paths` | `doc/sram_power.rst` and `build/reports/worst_paths.rst` from the sign-off runs' own reports |
+| `make repeat-cts` | The clock-tree repair stage run twice more from the build's tree, each in processes of its own, and compared byte for byte with the build's |
 | `make signoff` | The whole flow, then the frozen design's sign-off run and checks beside the ECO, then the ECO's sign-off run and checks (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars against it (the two are refused together) |
 
 Every stage reruns when the content of its inputs changes, not their dates, so
