@@ -301,6 +301,10 @@ the netlist with and without physical cells, a SPEF for SS, TT and FF, the
 SDC of each mode (``func``, ``shift``) and a Liberty timing model at the
 slow, typical and fast corners. The kit has one set of extraction rules, so
 the three SPEF files are the same extraction under each corner's name.
+Beside each Liberty model lie the latency file that places the port budgets
+(``*.latency``), the block's OCV per port (``*.ocv``) and the model as
+written before the OCV was added (``*_nominal.lib``). The chip uses the
+annotated model (section Timing models).
 
 The LEF abstract keeps the square of the database as its SIZE, 237.6 by
 237.6 um with the origin at the die's south-west corner, and its
