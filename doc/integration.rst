@@ -374,6 +374,20 @@ pin. At SS these are 368.6 ps and 383.8 ps for ``clk`` and 471.2 ps and
 483.2 ps for ``axi_clk``. The chip places the budgets of the Campion-MWPM
 specification from its own clock at the block's pin plus these latencies.
 
+Output load
+~~~~~~~~~~~
+
+The clock-to-output tables are indexed by the total load on the pin, the
+block's own port net (the pin capacitance) plus the chip's load.
+``write_timing_model`` times the outputs with the SDC's 5 fF load still held
+in the reduced parasitics of each output net, so each table already holds
+that load at the pin capacitance, and the chip adds it a second time. The
+flow moves each table down by its own rise from the pin capacitance to the
+pin capacitance plus 5 fF (``flow/model_anchor.py``), 1.6 to 16.2 ps at SS,
+before the OCV is added. The table then gives the block's own timing of its
+routed port net at the chip's 5 fF, and other loads follow the driver's
+slope.
+
 Block OCV in the model
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -474,17 +488,22 @@ The tolerance is the sum, rounded up: 6 ps at SS and 4 ps at TT and FF.
 Status
 ~~~~~~
 
-The model check fails, and the run records give its tables. In run r21,
-on the frozen design at SS, 347 outputs and 9 inputs lie beyond the
-tolerance. The model's output slack is worse than flat timing by 10 to 14 ps
-on the data outputs and by up to 30 ps on ``scan_out``. The same difference
-appears with both sides nominal (13 ps at SS on ``corr_data[0]``), so it
-does not come from the OCV. On ``corr_data[0]`` the model's clock-to-output
-arc at the 10.8 fF load is 531.1 ps at SS, while flat timing gives 521.5 ps
-from the clock port to the output. The cause of this difference in
-``write_timing_model``'s output arcs is not found. The inputs beyond the
-tolerance are ``corr_ready`` and seven ``scan_in`` bits, optimistic in the
-model by 6.8 to 7.5 ps of setup at SS, and ``scan_in[15]``, by 17.3 ps of
-setup and 13.5 ps of hold, more than the input slew explains. Until both
-are resolved, the chip must take output timing, and the inputs beyond the
-tolerance, from the netlist and SPEF views.
+The model check fails, and the run records give its tables. Release 1.0.1
+(run r22) ships models without the output-load correction, whose
+clock-to-output arcs are 10 to 14 ps slower than flat timing at SS on the
+data outputs and up to 30 ps on ``scan_out``. With the correction, checked
+on the databases of run r21, every output of both designs lies within the
+tolerance except ``scan_out[15]`` (13.8 ps pessimistic at SS), the fast
+corner passes on both designs, and what remains are inputs whose setup
+the model gives 4 to 7.5 ps more optimistically than flat timing at SS and
+TT (``corr_ready``, most ``scan_in`` bits, a few ``prob_data`` bits) and
+``scan_in[15]`` (17.3 ps of setup and 13.5 ps of hold at SS).
+``scan_out[15]`` is launched by ``axi_clk`` and budgeted on ``clk``. The
+BUFx2 driver on the clock ports reaches the clock pins through the routed
+clock nets in flat timing and through the model's lumped pin capacitance in
+the wrapper, which puts ``clk`` 16 ps later in flat timing. The two clocks
+do not share that delay, so it does not cancel on this port.
+``scan_in[15]`` may have the same cause, which was not verified, and the
+cause of the other input differences is open. The chip must take ``scan_in[15]``,
+``scan_out[15]`` and the inputs beyond the tolerance from the netlist and
+SPEF views.

@@ -226,7 +226,7 @@ $(2)/model.sdc: constraints/func.sdc flow/model_sdc.py
 	@mkdir -p $$(@D)
 	python3 flow/model_sdc.py $$< $$@
 
-$(2)/$(DESIGN)_%.lib: $(1)/6_final.odb $(2)/model.sdc flow/views.tcl flow/port_slack.tcl flow/model_ocv.py $(ROUTE_SETUP)
+$(2)/$(DESIGN)_%.lib: $(1)/6_final.odb $(2)/model.sdc flow/views.tcl flow/port_slack.tcl flow/model_anchor.py flow/model_ocv.py $(ROUTE_SETUP)
 	PNR_DIR=$(1) VIEWS_DIR=$(2) ROUTE_CORNERS=$$* VIEW_STEP=liberty PNR_SDC=$(2)/model.sdc \
 	  $(PNR_RUN) -log $(2)/liberty_$$*.log flow/views.tcl
 endef

@@ -51,6 +51,14 @@ if {$::env(VIEW_STEP) eq "liberty"} {
   close $latency
   write_timing_model -library_name ${design}_$corners -cell_name $design $views/${design}_${corners}_nominal.lib
 
+  # The clock-to-output tables hold the SDC's output load twice at the
+  # chip, once from the timing that wrote them (flow/model_anchor.py).
+  set loads [sdc_commands $::env(PNR_SDC) set_load]
+  set load [lindex [split [string trim [lindex $loads 0]]] 1]
+  if {[llength $loads] != 1 || ![string is double -strict $load]} { error "expected one set_load, found $loads" }
+  exec python3 flow/model_anchor.py $views/${design}_${corners}_nominal.lib $load \
+    $views/${design}_${corners}_anchored.lib >@ stdout 2>@ stderr
+
   # write_timing_model leaves the derates out of every arc. The block's own
   # OCV is therefore measured per port, as the slack lost to the derates
   # with the sign-off drivers, and added to that port's arcs
@@ -75,7 +83,7 @@ if {$::env(VIEW_STEP) eq "liberty"} {
     puts $ocv "PORT $name $direction [join $figures]"
   }
   close $ocv
-  exec python3 flow/model_ocv.py $views/${design}_${corners}_nominal.lib $views/${design}_$corners.ocv \
+  exec python3 flow/model_ocv.py $views/${design}_${corners}_anchored.lib $views/${design}_$corners.ocv \
     $views/${design}_$corners.lib >@ stdout 2>@ stderr
 }
 

@@ -87,17 +87,25 @@ Closed:
 
 Open:
 
-- The Liberty model check (`make check-models`) fails at all three corners
-  on both designs. The models now carry the block's OCV port by port,
-  since `write_timing_model` leaves the derates out of every arc, and the
-  inputs meet the tolerance at TT and FF. The clock-to-output arcs are 10
-  to 14 ps slower than flat timing at SS (up to 30 ps on `scan_out`), with
-  both sides nominal too, and the cause inside the model writer is not
-  found. Nine inputs at SS are up to 17 ps optimistic. The integration notes
-  tell the chip to take output timing, and those inputs, from the netlist
-  and SPEF views. Two attempts were made (nominal models; models with the
-  block's OCV), and the failing case (one arc moved by 50 ps) fails as it
-  must.
+- The Liberty model check (`make check-models`) fails on release 1.0.1's
+  models at all three corners on both designs. The models carry the
+  block's OCV port by port, since `write_timing_model` leaves the derates
+  out of every arc, and that brought the inputs near the tolerance. The
+  clock-to-output arcs were 10 to 14 ps slower than flat timing at SS (up
+  to 30 ps on `scan_out`): the model writer times the outputs with the
+  SDC's 5 fF still held in each output net's reduced parasitics, and the
+  chip adds it again. The commit after the release moves each table down
+  by that load (`flow/model_anchor.py`). Its views and model check, rerun
+  on r21's databases (the same as r22's), pass at FF on both designs and
+  leave at SS 10 findings on each design and at TT 15 (frozen) and 8 (ECO):
+  `scan_out[15]` 13.8 ps pessimistic, `scan_in[15]` 17 ps optimistic in
+  setup and 14 ps in hold, and `corr_ready`, `scan_in` and a few
+  `prob_data` setups 4 to 7.5 ps optimistic. `scan_out[15]` is launched by
+  `axi_clk` and budgeted on `clk`, and the clock-port driver reaches the two
+  clocks differently through the routed clock nets; the input differences'
+  cause is open. The integration notes tell the chip to take those ports
+  from the netlist and SPEF views. The failing case (one arc moved by
+  50 ps) fails as it must.
 - The sign-off power total adds the specification's macro power to the
   macro views' own, so its 81.5 mW counts the macros twice; the block with
   the specification's macro power takes about 56 mW.
