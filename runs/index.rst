@@ -201,3 +201,9 @@ r21 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
 definitions. Mirroring now runs in processes of its own, and r21's
 databases are r18's up to the first route and give r20's final figures
 (``runs/18-record-r21.rst``).
+
+r22 is ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of commit
+0bd6de2, the release run of release 1.0.1, with r18's row definitions. Its
+final databases and GDS of both designs are byte-identical to r21's, and
+both sign-off runs give SIGNOFF PASS under the release bars
+(``runs/19-release-r22.rst``).

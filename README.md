@@ -12,7 +12,8 @@ closed flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on an L-shaped outline of
 
 <img src="doc/layout.png" alt="Routed block" width="360">
 
-The routed and filled frozen design of run r20, the release run: weight
+The routed and filled frozen design of run r20 (release 1.0), whose final
+database r21 and r22 rebuilt byte for byte: weight
 banks in mirrored pairs on the north and east outer edges, the queue in the
 west leg, the M8 and M9 straps, and the notch (shaded) left to the greedy
 decoder. `doc/layout.png` (`make layout-picture-final`) and
@@ -22,34 +23,40 @@ final database of r20.
 
 ## Status
 
-**Release 1.0.1 is built by run r22**, `make signoff
-SIGNOFF_ARGS=--release` from a fresh clone of its release commit; its
-record is added when the run ends. Until then the figures below are those
-of run r21, `make signoff SIGNOFF_ARGS=--record` from a fresh clone of
-commit 2d1ca1c with the locked limits beside the clone, 2 h 50 min
-(`runs/18-record-r21.rst`), which renewed `runs/signoff.csv`.
+**Release 1.0.1 is commit 0bd6de2.** Run r22 is `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of that commit with an empty
+build folder and the locked limits beside the clone, 2 h 39 min
+(`runs/19-release-r22.rst`). Under the release bars, which compare the
+figures with r21's record in `runs/signoff.csv`, both designs give SIGNOFF
+PASS. Its final databases and GDS of both designs are byte-identical to
+those of run r21, the record run (`make signoff SIGNOFF_ARGS=--record` in
+a fresh clone of commit 2d1ca1c, 2 h 45 min, `runs/18-record-r21.rst`).
+The figures below are r22's, which equal r21's and r20's.
 
 | Version | Commit | Run | What changed |
 | --- | --- | --- | --- |
 | 1.0 | 512d5c9 | r20 | First release: both designs sign off under the release bars |
-| 1.0.1 | the release commit of r22 | r22 | One commit builds one database: mirroring in a process of its own, GDS without dates and with the L on BOUNDARY; the abstract is the L; timing models carry the block's OCV and are checked against flat timing; SRAM power table by part |
+| 1.0.1 | 0bd6de2 | r22 | One commit builds one database: mirroring in a process of its own, GDS without dates and with the L on BOUNDARY; the abstract is the L; timing models carry the block's OCV and are checked against flat timing; SRAM power table by part |
 
 Release 1.0 stays buildable from commit 512d5c9. Its clock-tree repair
 stage can take either branch of the mirroring tie described below, so two
 builds of that commit can differ.
 
-In r21:
+In r22:
 
-- Frozen design: `SIGNOFF PASS campion_mwpm: 28 passed; not applicable:
-  frozen, antenna, rebuilt, levels, faults, record`, with the lock compared.
-- ECO design: `SIGNOFF PASS campion_mwpm_eco: 29 passed; not applicable:
-  antenna, rebuilt, levels, faults, record`.
-- Every project check of commit 2d1ca1c passes on both designs.
+- Frozen design: `SIGNOFF PASS campion_mwpm: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults`, with the lock and the record
+  (17 of 17) compared.
+- ECO design: `SIGNOFF PASS campion_mwpm_eco: 30 passed; not applicable:
+  antenna, rebuilt, levels, faults`.
+- Every project check passes on both designs except the model check
+  (Open, below), so `make signoff` ended with an error from that check
+  alone. `signoff/pending` is empty.
 
 Not applicable, with sign-off's reasons: `antenna`, since the kit has no
 antenna rules; `rebuilt` and `faults`, since none is listed; `levels`,
-since no macro is a hardened block; `frozen` in the frozen design's own
-configuration, which freezes nothing; and `record` in a record run.
+since no macro is a hardened block; and `frozen` in the frozen design's
+own configuration, which freezes nothing.
 
 Closed:
 
@@ -65,9 +72,9 @@ Closed:
   byte. r21's placed, clock-tree, global-route and first routed databases
   are byte-identical to r18's, and its final frozen figures are r20's. The
   GDS is now written with zero library dates, since KLayout otherwise
-  writes the time of the stream into its header. The byte comparison of
-  the record and release builds (`scripts/compare_builds.sh`) is given
-  when r22 ends.
+  writes the time of the stream into its header. `scripts/compare_builds.sh` finds the final
+  databases and GDS of both designs byte-identical between r21 and r22,
+  and fails on r18 against r19.
 - The LEF abstract is the L. Its obstructions cover the die less the notch
   on M1 to M9, the pad layer and the six Vt layers, and no obstruction or
   pin lies in the notch. `make check-abstract` passes on both designs'
@@ -83,7 +90,8 @@ Closed:
   address and data buses. The chip budgets the specification's 48 mW for
   the nine macros (Integration notes, section SRAM power).
 - The port register, clock, electrical and hold items closed in release
-  1.0 stay closed (r21's frozen figures equal r20's).
+  1.0 stay closed (r22's figures equal r20's).
+- CI passes on a fresh clone with an empty HOME: 725 s at commit 0bd6de2.
 
 Open:
 
@@ -112,37 +120,37 @@ Open:
 
 ## Targets
 
-Figures are from run r21 (`make signoff SIGNOFF_ARGS=--record`, a fresh
-clone of commit 2d1ca1c), which equal r20's, from each design's own sign-off run, the ECO's
+Figures are from run r22 (`make signoff SIGNOFF_ARGS=--release`, a fresh
+clone of commit 0bd6de2), which equal r21's and r20's, from each design's own sign-off run, the ECO's
 under the updated extraction rules, and from the project's checks in the
 same run. Figures that rest on the SRAM macros' typical-only Liberty are
 estimates.
 
 | Target | Limit | Frozen design | ECO design | Source |
 | --- | --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +13.2 ps, TT +154.3 ps, FF +217.8 ps | setup SS +6.0 ps, TT +149.8 ps, FF +213.6 ps | r21 sign-off runs |
-| Hold | every corner | func SS +14.6 ps, TT +12.2 ps, FF +6.7 ps | func SS +14.8 ps, TT +12.6 ps, FF +8.5 ps | r21 sign-off runs |
-| Scan shift | 100 MHz | setup +4.45 ns at SS, hold +6.7 ps at FF; all 16 chains shift through the final netlist | setup +4.44 ns at SS, hold +8.5 ps at FF; all 16 chains shift | r21 sign-off runs, scan shift simulation |
-| Slew | 0.32 ns | 0 pins over (worst 0.299 ns at SS) | 0 pins over (worst 0.3196 ns at SS) | r21 sign-off runs |
-| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 25.9 ps; worst port register -26.8 ps at SS | 26.6 ps; -27.5 ps at SS | r21 sign-off runs, clock check |
-| Clock-pin slew | 60 ps at TT | 42.8 ps | 43.0 ps | r21 sign-off runs |
-| AXI clock | 500 MHz, divide-by-two of `clk`; trees within 30 ps | mean insertion 486.9 ps against 486.8 ps for `clk` at SS (0.1 ps), 24.5 ps apart at FF | 490.7 against 492.4 ps (-1.7 ps), 23.8 ps at FF | r21 clock checks |
-| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r21 sign-off runs (`goals`) |
-| Static IR drop | 3% | 1.25% (7.85 mV) | 1.25% (7.90 mV) | r21 sign-off runs |
-| Power | from the workload | 81.51 mW at SS | 81.57 mW | r21 sign-off runs |
-| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r21 sign-off runs (`bench`, `goals`) |
-| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r21 sign-off runs |
-| DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r21 sign-off runs |
-| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,207 placed | 103,207 placed | r21 sign-off runs |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r21 sign-off runs, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r21 sign-off runs, CI |
-| Banned instances | none after the kit update | 1 (HB4xp67 SLVT) | 0 | r21, `make eco-checks` |
-| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r21, `make eco-checks` |
-| SLVT share | at most 28% of instances | 2.21% | 2.24% | r21, SLVT check |
-| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r21, floorplan check |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +13.2 ps, TT +154.3 ps, FF +217.8 ps | setup SS +6.0 ps, TT +149.8 ps, FF +213.6 ps | r22 sign-off runs |
+| Hold | every corner | func SS +14.6 ps, TT +12.2 ps, FF +6.7 ps | func SS +14.8 ps, TT +12.6 ps, FF +8.5 ps | r22 sign-off runs |
+| Scan shift | 100 MHz | setup +4.45 ns at SS, hold +6.7 ps at FF; all 16 chains shift through the final netlist | setup +4.44 ns at SS, hold +8.5 ps at FF; all 16 chains shift | r22 sign-off runs, scan shift simulation |
+| Slew | 0.32 ns | 0 pins over (worst 0.299 ns at SS) | 0 pins over (worst 0.3196 ns at SS) | r22 sign-off runs |
+| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 25.9 ps; worst port register -26.8 ps at SS | 26.6 ps; -27.5 ps at SS | r22 sign-off runs, clock check |
+| Clock-pin slew | 60 ps at TT | 42.8 ps | 43.0 ps | r22 sign-off runs |
+| AXI clock | 500 MHz, divide-by-two of `clk`; trees within 30 ps | mean insertion 486.9 ps against 486.8 ps for `clk` at SS (0.1 ps), 24.5 ps apart at FF | 490.7 against 492.4 ps (-1.7 ps), 23.8 ps at FF | r22 clock checks |
+| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r22 sign-off runs (`goals`) |
+| Static IR drop | 3% | 1.25% (7.85 mV) | 1.25% (7.90 mV) | r22 sign-off runs |
+| Power | from the workload | 81.51 mW at SS | 81.57 mW | r22 sign-off runs |
+| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r22 sign-off runs (`bench`, `goals`) |
+| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r22 sign-off runs |
+| DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r22 sign-off runs |
+| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,207 placed | 103,207 placed | r22 sign-off runs |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r22 sign-off runs, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r22 sign-off runs, CI |
+| Banned instances | none after the kit update | 1 (HB4xp67 SLVT) | 0 | r22, `make eco-checks` |
+| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r22, `make eco-checks` |
+| SLVT share | at most 28% of instances | 2.21% | 2.24% | r22, SLVT check |
+| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r22, floorplan check |
 
 `runs/signoff.csv` holds r21's recorded figures (`runs/18-record-r21.rst`),
-against which the release run compares its own.
+against which r22's release bars compared r22's own.
 
 ## Tools
 
