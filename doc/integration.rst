@@ -302,7 +302,8 @@ SDC of each mode (``func``, ``shift``) and a Liberty timing model at the
 slow, typical and fast corners. The kit has one set of extraction rules, so
 the three SPEF files are the same extraction under each corner's name.
 Beside each Liberty model lie the latency file that places the port budgets
-(``*.latency``), the block's OCV per port (``*.ocv``) and the model as
+(``*.latency``), the input slews at which the model was timed
+(``*.slews``), the block's OCV per port (``*.ocv``) and the model as
 written before the OCV was added (``*_nominal.lib``). The chip uses the
 annotated model (section Timing models).
 
@@ -340,16 +341,28 @@ extraction.
 
 The model is written from the functional SDC without its input drivers,
 without clock uncertainty and without derates. The chip applies its own
-drivers and uncertainty, and a driver on the clock port would be counted
-into every arc. ``write_timing_model`` leaves the derates out of every arc in
-any case, so the arcs it writes are nominal. The block's own OCV is then
-added to them port by port, as described below.
+drivers and uncertainty, and ``write_timing_model`` counts a port's driving
+cell into every arc. ``write_timing_model`` leaves the derates out of every
+arc in any case, so the arcs it writes are nominal. The block's own OCV is
+then added to them port by port, as described below.
+
+Each input, the two clock pins included, is instead given the slew that
+the specification's driver (``BUFx2_ASAP7_75t_R``) produces at that pin in
+flat timing of the routed database, rise and fall, early and late. These
+slews are measured in a session of their own, since neither
+``set_input_transition`` nor ``set_drive`` takes a driving cell off again,
+and are written beside the model (``*.slews``). At SS they are 7 to 13 ps
+on most data inputs, 24 ps on ``corr_ready``, 14 ps on ``axi_clk`` and
+163 ps on ``clk``, whose port net runs from the die edge to the root
+buffer. The model's setup and hold constraints are scalars, so they hold at
+these slews only: a chip driver that gives a pin a slower edge adds the
+extra delay of the first cell behind it, about 0.3 ps per ps of slew.
 
 Each model carries:
 
 * a setup and a hold constraint on every timed input, against the rising
-  edge of ``clk`` or ``axi_clk`` at the block's pin, as scalars (the model
-  assumes an ideal edge at the input), with the block's OCV added;
+  edge of ``clk`` or ``axi_clk`` at the block's pin, as scalars timed at
+  the slews of the slews file, with the block's OCV added;
 * a clock-to-output arc on every timed output, as a table over the load
   from 1.44 fF to 92 fF, which holds the block's clock tree, the register
   and the output path, with the block's OCV added;
@@ -370,8 +383,9 @@ hold from the model.
 
 Beside each model, a file gives, for each clock, the register that the port
 budgets count from and its nominal early and late latency after the clock
-pin. At SS these are 368.6 ps and 383.8 ps for ``clk`` and 471.2 ps and
-483.2 ps for ``axi_clk``. The chip places the budgets of the Campion-MWPM
+pin. At SS these are 389.3 ps and 403.9 ps for ``clk`` and 447.9 ps and
+459.5 ps for ``axi_clk``, timed from the slews of the slews file at the
+clock pins. The chip places the budgets of the Campion-MWPM
 specification from its own clock at the block's pin plus these latencies.
 
 Output load
@@ -413,19 +427,19 @@ uncertainty, and its derates to its own cells and wires as usual.
 Hold constraints and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slow model gives ``prob_data[0]`` a hold constraint of 279 ps after
-``clk`` at the pin (277 ps for a falling input), of which 54 ps is the
-block's OCV. The input must therefore hold its value for 279 ps after the
+The slow model gives ``prob_data[0]`` a hold constraint of 294 ps after
+``clk`` at the pin (293 ps for a falling input), of which 52 ps is the
+block's OCV. The input must therefore hold its value for 294 ps after the
 clock edge reaches the block's ``clk`` pin. This is met by the block's own
 clock insertion delay. The chip builds its tree to the block's registers,
 with the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs as the
 latency behind the pin, so the edge reaches the block's pin about one
 insertion delay before it reaches the chip's own registers. A chip register
 that launches ``prob_data[0]`` is clocked near the block's mean arrival, so
-its data reaches the pin about 369 ps (the early latency at SS) after the
-edge at the pin, before any wire or cell delay. This is about 90 ps past
+its data reaches the pin about 389 ps (the early latency at SS) after the
+edge at the pin, before any wire or cell delay. This is about 95 ps past
 the hold constraint, and the model check gives ``prob_data[0]`` the same
-hold slack as flat timing within 2 ps. A chip that clocks the block's pin
+hold slack as flat timing within 2.1 ps. A chip that clocks the block's pin
 late, for example by balancing the pin itself against its own registers and
 ignoring the clock-tree-path arcs, would see every hold constraint of this
 size as a real miss.
@@ -466,21 +480,23 @@ both sides come from path queries, so a port that no constrained path
 reaches is untimed on both sides, and a port timed on one side only fails.
 The table gives the worst slack of each port group on each side.
 
-Once both sides carry the same OCV, the difference left for a port has
-four sources:
+Once both sides carry the same OCV and the same slews at the pins, the
+difference left for a port has these sources:
 
 * Load interpolation. The 5 fF load plus the block's net lies between two
   table points. The slope of the tables changes by at most 0.3 ps/fF across
   such an interval, so linear interpolation is within 0.2 ps.
-* Input slew. The model assumes an ideal edge at each input, while the
-  BUFx2 driver gives about 12 ps at SS. The first cell behind the port
-  changes its delay by at most 0.3 ps per ps of input slew, which gives up
-  to 3.5 ps at SS and 2.5 ps at TT and FF.
-* Clock-pin slew. The BUFx2 driver gives the ``clk`` pin a 180 ps edge in
-  flat timing, while the model's arcs and latencies assume an ideal one.
-  The root buffer is shared by every register, so the change cancels
-  between a check and the budget's reference register, and only the
-  difference between their first branches remains, about 1 ps.
+* The driver's edge at a data pin. The model is timed with a ramp of the
+  driver's slew at the pin, carried through the routed port net, where
+  flat timing carries the driver's own waveform. The release 1.0.1 term
+  for the whole input slew, 0.3 ps per ps of slew on the first cell behind
+  the pin, bounds this: up to 3.5 ps at SS and 2.5 ps at TT and FF.
+* The clock pins. The chip's driver delay into the model's lumped pin
+  capacitance, and the ramp at the pin carried through the clock port net,
+  differ from flat timing's driver through the routed net (Status,
+  below). Both registers of a check that shares its clock with its budget
+  see the same difference, and only the difference between their first
+  branches remains, about 1 ps.
 * Rounding of each figure to 0.01 ps, twice.
 
 The tolerance is the sum, rounded up: 6 ps at SS and 4 ps at TT and FF.
@@ -488,22 +504,34 @@ The tolerance is the sum, rounded up: 6 ps at SS and 4 ps at TT and FF.
 Status
 ~~~~~~
 
-The model check fails, and the run records give its tables. Release 1.0.1
-(run r22) ships models without the output-load correction, whose
-clock-to-output arcs are 10 to 14 ps slower than flat timing at SS on the
-data outputs and up to 30 ps on ``scan_out``. With the correction, checked
-on the databases of run r21, every output of both designs lies within the
-tolerance except ``scan_out[15]`` (13.8 ps pessimistic at SS), the fast
-corner passes on both designs, and what remains are inputs whose setup
-the model gives 4 to 7.5 ps more optimistically than flat timing at SS and
-TT (``corr_ready``, most ``scan_in`` bits, a few ``prob_data`` bits) and
-``scan_in[15]`` (17.3 ps of setup and 13.5 ps of hold at SS).
-``scan_out[15]`` is launched by ``axi_clk`` and budgeted on ``clk``. The
-BUFx2 driver on the clock ports reaches the clock pins through the routed
-clock nets in flat timing and through the model's lumped pin capacitance in
-the wrapper, which puts ``clk`` 16 ps later in flat timing. The two clocks
-do not share that delay, so it does not cancel on this port.
-``scan_in[15]`` may have the same cause, which was not verified, and the
-cause of the other input differences is open. The chip must take ``scan_in[15]``,
-``scan_out[15]`` and the inputs beyond the tolerance from the netlist and
-SPEF views.
+The model check fails on two ports and passes on every other port of both
+designs at all three corners. Release 1.0.1 (run r22) shipped models timed
+at an ideal input edge and with the SDC's output load counted twice, which
+failed with 296 to 364 findings a corner. The output load was taken out after
+that release (section Output load), and the models are now timed at the
+driver's slews (section Timing models). Run on the databases of record run
+r23, which are r22's, the largest difference on a port that shares its
+clock with its budget is 3.3 ps at SS, against the tolerance of 6 ps.
+
+The two ports that fail, at every corner and on both designs, are
+``scan_in[15]`` and ``scan_out[15]``. They belong to the scan chain of the
+``axi_clk`` registers, but the functional SDC gives them budgets on
+``clk``, so the clock-pin difference does not cancel on them. At SS the
+model gives ``scan_in[15]`` 5.9 to 6.1 ps less setup slack and 8.6 to 8.9 ps more
+hold slack than flat timing, and ``scan_out[15]`` 6.3 to 6.5 ps more; at TT
+and FF the figures are 6.5 to 9.5 ps. A probe of the frozen design at SS
+splits the difference on ``clk``. In the wrapper, the BUFx2 driver reaches
+the pin in 66.0 ps into the lumped 19.95 fF pin capacitance, and the model
+carries the ramp from the pin to the root buffer in another 14.5 ps, 80.5 ps
+in all; the root buffer then sees a 209 ps edge. Nominal flat timing gives
+the driver 76.9 ps through the routed port net to the same point, and the
+root buffer a 171 ps edge. The edge of ``clk`` therefore reaches the
+block's registers about 6.6 ps later in the wrapper than in flat timing,
+and ``axi_clk``, whose port net is short (1.14 fF), about as in flat
+timing. A Liberty model gives its pin only a lumped capacitance, so it
+cannot carry the delay of a driver into the resistive net behind the pin,
+and a difference of this kind stays with any driver that the chip puts on
+``clk``. These two ports carry no data in functional mode, where
+``scan_en`` is held low. The chip must time ``scan_in[15]`` and
+``scan_out[15]`` from the netlist and SPEF views.
+

@@ -226,14 +226,18 @@ $(2)/model.sdc: constraints/func.sdc flow/model_sdc.py
 	@mkdir -p $$(@D)
 	python3 flow/model_sdc.py $$< $$@
 
-$(2)/$(DESIGN)_%.lib: $(1)/6_final.odb $(2)/model.sdc flow/views.tcl flow/port_slack.tcl flow/model_anchor.py flow/model_ocv.py $(ROUTE_SETUP)
+$(2)/$(DESIGN)_%.slews: $(1)/6_final.odb $(2)/model.sdc constraints/func.sdc flow/views.tcl $(ROUTE_SETUP)
+	PNR_DIR=$(1) VIEWS_DIR=$(2) ROUTE_CORNERS=$$* VIEW_STEP=slews PNR_SDC=$(2)/model.sdc \
+	  $(PNR_RUN) -log $(2)/slews_$$*.log flow/views.tcl
+
+$(2)/$(DESIGN)_%.lib: $(1)/6_final.odb $(2)/model.sdc $(2)/$(DESIGN)_%.slews flow/views.tcl flow/port_slack.tcl flow/model_anchor.py flow/model_ocv.py $(ROUTE_SETUP)
 	PNR_DIR=$(1) VIEWS_DIR=$(2) ROUTE_CORNERS=$$* VIEW_STEP=liberty PNR_SDC=$(2)/model.sdc \
 	  $(PNR_RUN) -log $(2)/liberty_$$*.log flow/views.tcl
 endef
 view_files = $(foreach view,gds lef v,$(1)/$(DESIGN).$(view)) $(1)/$(DESIGN)_physical.v \
   $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,func shift,$(1)/$(DESIGN)_$(mode).sdc) \
-  $(foreach corner,slow typical fast,$(1)/$(DESIGN)_$(corner).lib)
+  $(foreach corner,slow typical fast,$(1)/$(DESIGN)_$(corner).lib $(1)/$(DESIGN)_$(corner).slews)
 
 views: $(call view_files,$(VIEWS_DIR))
 $(eval $(call view_rules,$(PNR_DIR),$(VIEWS_DIR)))

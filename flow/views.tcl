@@ -23,8 +23,60 @@ proc sdc_commands {file command} {
   return $found
 }
 
+# INPUT SLEWS
+# write_timing_model counts a port's driving cell into every arc, and
+# neither set_input_transition nor set_drive takes the cell off again, so
+# the slew that the sign-off driver gives at each input pin, the clock pins
+# included, is measured in a session of its own. The model's setup and hold
+# constraints are scalars, timed at the slew at the pin: without it they
+# would be timed at an ideal edge, which makes the first stage behind each
+# pin faster than flat timing with the driver finds it.
+proc input_ports {} {
+  set ports {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] eq "input"} { dict set ports [get_full_name $port] $port }
+  }
+  return $ports
+}
+if {$::env(VIEW_STEP) eq "slews"} {
+  foreach command [sdc_commands constraints/func.sdc set_driving_cell] { eval $command }
+  set slews [open $views/${design}_$corners.slews.tmp w]
+  dict for {name port} [input_ports] {
+    set figures {}
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      set value [get_property $port $property]
+      if {![string is double -strict $value] || $value < 0 || $value > 1e4} {
+        error "unparsed $property '$value' at $name"
+      }
+      lappend figures [format %.2f $value]
+    }
+    puts $slews "PORT $name [join $figures]"
+  }
+  close $slews
+  file rename -force $views/${design}_$corners.slews.tmp $views/${design}_$corners.slews
+}
+
 if {$::env(VIEW_STEP) eq "liberty"} {
   report_corners $corners
+  # The slews of the sign-off drivers, from the step above
+  set ports [input_ports]
+  set channel [open $views/${design}_$corners.slews]
+  set applied 0
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq ""} continue
+    if {![regexp {^PORT (\S+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)$} $line -> name max_rise max_fall min_rise min_fall]
+        || ![dict exists $ports $name]} {
+      error "unparsed line in ${design}_$corners.slews: $line"
+    }
+    set port [dict get $ports $name]
+    set_input_transition -rise -max $max_rise $port
+    set_input_transition -fall -max $max_fall $port
+    set_input_transition -rise -min $min_rise $port
+    set_input_transition -fall -min $min_fall $port
+    incr applied
+  }
+  close $channel
+  if {$applied != [dict size $ports]} { error "${design}_$corners.slews gives $applied of [dict size $ports] inputs" }
   source flow/port_slack.tcl
   set clocks {}
   foreach clock [all_clocks] { lappend clocks [get_name $clock] }
@@ -36,7 +88,8 @@ if {$::env(VIEW_STEP) eq "liberty"} {
   # clock. Its nominal early and late latency, in ps, goes beside the model,
   # because the chip adds it to its own clock at the block's pin to place
   # the budgets. The derates' share of it is in the port's OCV. The clock
-  # ports have no driver here, so the latency counts from the pin.
+  # ports have no driver here, so the latency counts from the pin, with the
+  # sign-off driver's slew there.
   set latency [open $views/${design}_$corners.latency w]
   foreach name [lsort [array names ::clock_arrival::chosen]] {
     regexp {^([^,]+),(.*)$} $name -> clock register
