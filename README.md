@@ -23,20 +23,24 @@ final database of r20.
 
 ## Status
 
-**Release 1.0.1 is commit 0bd6de2.** Run r22 is `make signoff
-SIGNOFF_ARGS=--release` in a fresh clone of that commit with an empty
-build folder and the locked limits beside the clone, 2 h 39 min
-(`runs/19-release-r22.rst`). Under the release bars, which compare the
-figures with r21's record in `runs/signoff.csv`, both designs give SIGNOFF
-PASS. Its final databases and GDS of both designs are byte-identical to
-those of run r21, the record run (`make signoff SIGNOFF_ARGS=--record` in
-a fresh clone of commit 2d1ca1c, 2 h 45 min, `runs/18-record-r21.rst`).
-The figures below are r22's, which equal r21's and r20's.
+**Release 1.0.2 is built by run r24**, `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_RUN=r24` from a fresh clone of its release
+commit; its record is added when the run ends. Release 1.0.2 changes only
+the Liberty models and the files beside them, so its flow up to the GDS is release 1.0.1's, and the
+figures below are those of release 1.0.1 (run r22, `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of commit 0bd6de2, 2 h 39 min,
+`runs/19-release-r22.rst`), which equal r21's and r20's. Record run r23,
+`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit d831983
+on a newly set-up machine with the locked limits beside the clone, wrote
+r22's final databases and GDS of both designs byte for byte and gave
+`SIGNOFF PASS campion_mwpm: 28 passed` with the lock compared and
+`runs/signoff.csv` unchanged; its record is added with r24's.
 
 | Version | Commit | Run | What changed |
 | --- | --- | --- | --- |
 | 1.0 | 512d5c9 | r20 | First release: both designs sign off under the release bars |
 | 1.0.1 | 0bd6de2 | r22 | One commit builds one database: mirroring in a process of its own, GDS without dates and with the L on BOUNDARY; the abstract is the L; timing models carry the block's OCV and are checked against flat timing; SRAM power table by part |
+| 1.0.2 | the release commit of r24 | r24 | Liberty models: the SDC's output load no longer counted twice in the clock-to-output tables, and every arc timed at the slews that the specification's driver gives at each pin; the model check passes on every port but `scan_in[15]` and `scan_out[15]`. The databases and GDS are 1.0.1's |
 
 Release 1.0 stays buildable from commit 512d5c9. Its clock-tree repair
 stage can take either branch of the mirroring tie described below, so two
@@ -51,7 +55,12 @@ In r22:
   antenna, rebuilt, levels, faults`.
 - Every project check passes on both designs except the model check
   (Open, below), so `make signoff` ended with an error from that check
-  alone. `signoff/pending` is empty.
+  alone.
+- `signoff/pending` is empty. The model check is the project's own, not a
+  sign-off check: `signoff` refuses a pending row
+  `campion_mwpm:model_check` (`SIGNOFF ERROR: ... must name one check of
+  this configuration`), so the check's open item stands in this README and
+  in the integration notes.
 
 Not applicable, with sign-off's reasons: `antenna`, since the kit has no
 antenna rules; `rebuilt` and `faults`, since none is listed; `levels`,
@@ -72,9 +81,10 @@ Closed:
   byte. r21's placed, clock-tree, global-route and first routed databases
   are byte-identical to r18's, and its final frozen figures are r20's. The
   GDS is now written with zero library dates, since KLayout otherwise
-  writes the time of the stream into its header. `scripts/compare_builds.sh` finds the final
-  databases and GDS of both designs byte-identical between r21 and r22,
-  and fails on r18 against r19.
+  writes the time of the stream into its header. `scripts/compare_builds.sh`
+  finds the final databases and GDS of both designs byte-identical between
+  r21 and r22, and fails on r18 against r19. Record run r23, on a newly
+  set-up machine, wrote r22's four files byte for byte again.
 - The LEF abstract is the L. Its obstructions cover the die less the notch
   on M1 to M9, the pad layer and the six Vt layers, and no obstruction or
   pin lies in the notch. `make check-abstract` passes on both designs'
@@ -95,25 +105,28 @@ Closed:
 
 Open:
 
-- The Liberty model check (`make check-models`) fails on release 1.0.1's
-  models at all three corners on both designs. The models carry the
-  block's OCV port by port, since `write_timing_model` leaves the derates
-  out of every arc, and that brought the inputs near the tolerance. The
-  clock-to-output arcs were 10 to 14 ps slower than flat timing at SS (up
-  to 30 ps on `scan_out`): the model writer times the outputs with the
-  SDC's 5 fF still held in each output net's reduced parasitics, and the
-  chip adds it again. The commit after the release moves each table down
-  by that load (`flow/model_anchor.py`). Its views and model check, rerun
-  on r21's databases (the same as r22's), pass at FF on both designs and
-  leave at SS 10 findings on each design and at TT 15 (frozen) and 8 (ECO):
-  `scan_out[15]` 13.8 ps pessimistic, `scan_in[15]` 17 ps optimistic in
-  setup and 14 ps in hold, and `corr_ready`, `scan_in` and a few
-  `prob_data` setups 4 to 7.5 ps optimistic. `scan_out[15]` is launched by
-  `axi_clk` and budgeted on `clk`, and the clock-port driver reaches the two
-  clocks differently through the routed clock nets; the input differences'
-  cause is open. The integration notes tell the chip to take those ports
-  from the netlist and SPEF views. The failing case (one arc moved by
-  50 ps) fails as it must.
+- The Liberty model check (`make check-models`) fails on two ports,
+  `scan_in[15]` and `scan_out[15]`, at all three corners on both designs,
+  and passes on every other port. Four changes brought it there: the
+  models are written without clock uncertainty; they carry the block's OCV
+  port by port, since `write_timing_model` leaves the derates out of every
+  arc; each clock-to-output table is moved down by the SDC's 5 fF output
+  load, which the model writer had left in each output net's reduced
+  parasitics so that the chip counted it twice (`flow/model_anchor.py`);
+  and every input and clock pin is given the slew that the
+  specification's BUFx2 driver produces there in flat timing, since the
+  models' setup and hold constraints are scalars and had been timed at an
+  ideal edge (`*.slews` beside each model). Run on copies of r23's final
+  databases (which are r22's), the check finds at most 3.3 ps of difference on any other
+  port at SS (tolerance 6 ps).
+  The two ports belong to the `axi_clk` scan chain but are budgeted on
+  `clk`, so the difference that the `clk` pin's lumped capacitance makes
+  does not cancel on them: the model gives 5.9 to 9.5 ps more or less
+  slack than flat timing. A Liberty pin carries only a lumped
+  capacitance, so the driver's delay into the routed port net behind it
+  cannot be modelled; the integration notes (section Timing models) give
+  the split and tell the chip to time these two ports from the netlist and
+  SPEF views. The failing case (one arc moved by 50 ps) fails as it must.
 - The sign-off power total adds the specification's macro power to the
   macro views' own, so its 81.5 mW counts the macros twice; the block with
   the specification's macro power takes about 56 mW.
