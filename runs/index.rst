@@ -207,3 +207,9 @@ r22 is ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of commit
 final databases and GDS of both designs are byte-identical to r21's, and
 both sign-off runs give SIGNOFF PASS under the release bars
 (``runs/19-release-r22.rst``).
+
+r23 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
+d831983 on a newly set-up machine, with the locked limits beside the clone
+and r18's row definitions. Its final databases and GDS of both designs have
+r22's hashes, both sign-off runs give SIGNOFF PASS, and the record left
+``runs/signoff.csv`` unchanged (``runs/20-record-r23.rst``).
