@@ -274,9 +274,10 @@ with the frozen database, and ``make check-banned`` counts banned instances.
 The netlist, SPEF and timing model differ, and the chip must use the ECO's
 views together.
 
-Each figure below is from run r20, the release run, from the design's own
-sign-off run, the ECO's under the updated extraction rules. Both designs
-give SIGNOFF PASS in r20 (README, Status).
+Each figure below is from run r24, the release run of release 1.0.2, from
+the design's own sign-off run, the ECO's under the updated extraction
+rules, and equals run r20's. Both designs give SIGNOFF PASS in r24 (README,
+Status).
 
 =========================================== ================ ================
 Figure                                      Frozen design    ECO design
@@ -510,8 +511,9 @@ at an ideal input edge and with the SDC's output load counted twice, which
 failed with 296 to 364 findings a corner. The output load was taken out after
 that release (section Output load), and the models are now timed at the
 driver's slews (section Timing models). Run on the databases of record run
-r23, which are r22's, the largest difference on a port that shares its
-clock with its budget is 3.3 ps at SS, against the tolerance of 6 ps.
+r23, which are r22's, and again in release run r24, the largest difference
+on a port that shares its clock with its budget is 3.3 ps at SS, against
+the tolerance of 6 ps.
 
 The two ports that fail, at every corner and on both designs, are
 ``scan_in[15]`` and ``scan_out[15]``. They belong to the scan chain of the

@@ -213,3 +213,9 @@ d831983 on a newly set-up machine, with the locked limits beside the clone
 and r18's row definitions. Its final databases and GDS of both designs have
 r22's hashes, both sign-off runs give SIGNOFF PASS, and the record left
 ``runs/signoff.csv`` unchanged (``runs/20-record-r23.rst``).
+
+r24 is ``make signoff SIGNOFF_ARGS=--release SIGNOFF_RUN=r24`` from a fresh
+clone of commit 116bf1c, the release run of release 1.0.2, with r18's row
+definitions. Its final databases and GDS of both designs are byte-identical
+to r23's, both sign-off runs give SIGNOFF PASS under the release bars, and
+the model check fails on two ports alone (``runs/21-release-r24.rst``).

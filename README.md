@@ -13,7 +13,7 @@ closed flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on an L-shaped outline of
 <img src="doc/layout.png" alt="Routed block" width="360">
 
 The routed and filled frozen design of run r20 (release 1.0), whose final
-database r21 and r22 rebuilt byte for byte: weight
+database runs r21 to r24 rebuilt byte for byte: weight
 banks in mirrored pairs on the north and east outer edges, the queue in the
 west leg, the M8 and M9 straps, and the notch (shaded) left to the greedy
 decoder. `doc/layout.png` (`make layout-picture-final`) and
@@ -23,39 +23,39 @@ final database of r20.
 
 ## Status
 
-**Release 1.0.2 is built by run r24**, `make signoff
-SIGNOFF_ARGS=--release SIGNOFF_RUN=r24` from a fresh clone of its release
-commit; its record is added when the run ends. Release 1.0.2 changes only
-the Liberty models and the files beside them, so its flow up to the GDS is release 1.0.1's, and the
-figures below are those of release 1.0.1 (run r22, `make signoff
-SIGNOFF_ARGS=--release` in a fresh clone of commit 0bd6de2, 2 h 39 min,
-`runs/19-release-r22.rst`), which equal r21's and r20's. Record run r23,
-`make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit d831983
-on a newly set-up machine with the locked limits beside the clone, wrote
-r22's final databases and GDS of both designs byte for byte and gave
-`SIGNOFF PASS campion_mwpm: 28 passed` with the lock compared and
-`runs/signoff.csv` unchanged; its record is added with r24's.
+**Release 1.0.2 is commit 116bf1c.** Run r24 is `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_RUN=r24` in a fresh clone of that commit
+with an empty build folder and the locked limits beside the clone,
+3 h 02 min (`runs/21-release-r24.rst`). Under the release bars, which
+compare the figures with the record in `runs/signoff.csv`, both designs
+give SIGNOFF PASS. Release 1.0.2 changes only the Liberty models and the
+files beside them: r24's final databases and GDS of both designs have the
+hashes of release 1.0.1's (run r22) and of record run r23 (`make signoff
+SIGNOFF_ARGS=--record` from a fresh clone of commit d831983 on a newly
+set-up machine, 3 h 03 min, `runs/20-record-r23.rst`, which left
+`runs/signoff.csv` unchanged). The figures below are r24's, which equal
+r22's, r21's and r20's.
 
 | Version | Commit | Run | What changed |
 | --- | --- | --- | --- |
 | 1.0 | 512d5c9 | r20 | First release: both designs sign off under the release bars |
 | 1.0.1 | 0bd6de2 | r22 | One commit builds one database: mirroring in a process of its own, GDS without dates and with the L on BOUNDARY; the abstract is the L; timing models carry the block's OCV and are checked against flat timing; SRAM power table by part |
-| 1.0.2 | the release commit of r24 | r24 | Liberty models: the SDC's output load no longer counted twice in the clock-to-output tables, and every arc timed at the slews that the specification's driver gives at each pin; the model check passes on every port but `scan_in[15]` and `scan_out[15]`. The databases and GDS are 1.0.1's |
+| 1.0.2 | 116bf1c | r24 | Liberty models: the SDC's output load no longer counted twice in the clock-to-output tables, and every arc timed at the slews that the specification's driver gives at each pin; the model check passes on every port but `scan_in[15]` and `scan_out[15]`. The databases and GDS are 1.0.1's |
 
 Release 1.0 stays buildable from commit 512d5c9. Its clock-tree repair
 stage can take either branch of the mirroring tie described below, so two
 builds of that commit can differ.
 
-In r22:
+In r24:
 
 - Frozen design: `SIGNOFF PASS campion_mwpm: 29 passed; not applicable:
   frozen, antenna, rebuilt, levels, faults`, with the lock and the record
-  (17 of 17) compared.
+  compared.
 - ECO design: `SIGNOFF PASS campion_mwpm_eco: 30 passed; not applicable:
   antenna, rebuilt, levels, faults`.
 - Every project check passes on both designs except the model check
-  (Open, below), so `make signoff` ended with an error from that check
-  alone.
+  (Open, below), which fails on `scan_in[15]` and `scan_out[15]` alone, so
+  `make signoff` ended with an error from that check alone.
 - `signoff/pending` is empty. The model check is the project's own, not a
   sign-off check: `signoff` refuses a pending row
   `campion_mwpm:model_check` (`SIGNOFF ERROR: ... must name one check of
@@ -100,7 +100,7 @@ Closed:
   address and data buses. The chip budgets the specification's 48 mW for
   the nine macros (Integration notes, section SRAM power).
 - The port register, clock, electrical and hold items closed in release
-  1.0 stay closed (r22's figures equal r20's).
+  1.0 stay closed (r24's figures equal r20's).
 - CI passes on a fresh clone with an empty HOME: 725 s at commit 0bd6de2.
 
 Open:
@@ -117,7 +117,7 @@ Open:
   specification's BUFx2 driver produces there in flat timing, since the
   models' setup and hold constraints are scalars and had been timed at an
   ideal edge (`*.slews` beside each model). Run on copies of r23's final
-  databases (which are r22's), the check finds at most 3.3 ps of difference on any other
+  databases (which are r22's and r24's), the check finds at most 3.3 ps of difference on any other
   port at SS (tolerance 6 ps).
   The two ports belong to the `axi_clk` scan chain but are budgeted on
   `clk`, so the difference that the `clk` pin's lumped capacitance makes
@@ -133,37 +133,38 @@ Open:
 
 ## Targets
 
-Figures are from run r22 (`make signoff SIGNOFF_ARGS=--release`, a fresh
-clone of commit 0bd6de2), which equal r21's and r20's, from each design's own sign-off run, the ECO's
+Figures are from run r24 (`make signoff SIGNOFF_ARGS=--release`, a fresh
+clone of commit 116bf1c), which equal r22's, r21's and r20's, from each design's own sign-off run, the ECO's
 under the updated extraction rules, and from the project's checks in the
 same run. Figures that rest on the SRAM macros' typical-only Liberty are
 estimates.
 
 | Target | Limit | Frozen design | ECO design | Source |
 | --- | --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +13.2 ps, TT +154.3 ps, FF +217.8 ps | setup SS +6.0 ps, TT +149.8 ps, FF +213.6 ps | r22 sign-off runs |
-| Hold | every corner | func SS +14.6 ps, TT +12.2 ps, FF +6.7 ps | func SS +14.8 ps, TT +12.6 ps, FF +8.5 ps | r22 sign-off runs |
-| Scan shift | 100 MHz | setup +4.45 ns at SS, hold +6.7 ps at FF; all 16 chains shift through the final netlist | setup +4.44 ns at SS, hold +8.5 ps at FF; all 16 chains shift | r22 sign-off runs, scan shift simulation |
-| Slew | 0.32 ns | 0 pins over (worst 0.299 ns at SS) | 0 pins over (worst 0.3196 ns at SS) | r22 sign-off runs |
-| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 25.9 ps; worst port register -26.8 ps at SS | 26.6 ps; -27.5 ps at SS | r22 sign-off runs, clock check |
-| Clock-pin slew | 60 ps at TT | 42.8 ps | 43.0 ps | r22 sign-off runs |
-| AXI clock | 500 MHz, divide-by-two of `clk`; trees within 30 ps | mean insertion 486.9 ps against 486.8 ps for `clk` at SS (0.1 ps), 24.5 ps apart at FF | 490.7 against 492.4 ps (-1.7 ps), 23.8 ps at FF | r22 clock checks |
-| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r22 sign-off runs (`goals`) |
-| Static IR drop | 3% | 1.25% (7.85 mV) | 1.25% (7.90 mV) | r22 sign-off runs |
-| Power | from the workload | 81.51 mW at SS | 81.57 mW | r22 sign-off runs |
-| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r22 sign-off runs (`bench`, `goals`) |
-| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r22 sign-off runs |
-| DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r22 sign-off runs |
-| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,207 placed | 103,207 placed | r22 sign-off runs |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r22 sign-off runs, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r22 sign-off runs, CI |
-| Banned instances | none after the kit update | 1 (HB4xp67 SLVT) | 0 | r22, `make eco-checks` |
-| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r22, `make eco-checks` |
-| SLVT share | at most 28% of instances | 2.21% | 2.24% | r22, SLVT check |
-| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r22, floorplan check |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +13.2 ps, TT +154.3 ps, FF +217.8 ps | setup SS +6.0 ps, TT +149.8 ps, FF +213.6 ps | r24 sign-off runs |
+| Hold | every corner | func SS +14.6 ps, TT +12.2 ps, FF +6.7 ps | func SS +14.8 ps, TT +12.6 ps, FF +8.5 ps | r24 sign-off runs |
+| Scan shift | 100 MHz | setup +4.45 ns at SS, hold +6.7 ps at FF; all 16 chains shift through the final netlist | setup +4.44 ns at SS, hold +8.5 ps at FF; all 16 chains shift | r24 sign-off runs, scan shift simulation |
+| Slew | 0.32 ns | 0 pins over (worst 0.299 ns at SS) | 0 pins over (worst 0.3196 ns at SS) | r24 sign-off runs |
+| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 25.9 ps; worst port register -26.8 ps at SS | 26.6 ps; -27.5 ps at SS | r24 sign-off runs, clock check |
+| Clock-pin slew | 60 ps at TT | 42.8 ps | 43.0 ps | r24 sign-off runs |
+| AXI clock | 500 MHz, divide-by-two of `clk`; trees within 30 ps | mean insertion 486.9 ps against 486.8 ps for `clk` at SS (0.1 ps), 24.5 ps apart at FF | 490.7 against 492.4 ps (-1.7 ps), 23.8 ps at FF | r24 clock checks |
+| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r24 sign-off runs (`goals`) |
+| Static IR drop | 3% | 1.25% (7.85 mV) | 1.25% (7.90 mV) | r24 sign-off runs |
+| Power | from the workload | 81.51 mW at SS | 81.57 mW | r24 sign-off runs |
+| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r24 sign-off runs (`bench`, `goals`) |
+| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r24 sign-off runs |
+| DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r24 sign-off runs |
+| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,207 placed | 103,207 placed | r24 sign-off runs |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r24 sign-off runs, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r24 sign-off runs, CI |
+| Banned instances | none after the kit update | 1 (HB4xp67 SLVT) | 0 | r24, `make eco-checks` |
+| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r24, `make eco-checks` |
+| SLVT share | at most 28% of instances | 2.21% | 2.24% | r24, SLVT check |
+| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r24, floorplan check |
 
 `runs/signoff.csv` holds r21's recorded figures (`runs/18-record-r21.rst`),
-against which r22's release bars compared r22's own.
+which record run r23 left unchanged and against which r24's release bars
+compared r24's own.
 
 ## Tools
 
