@@ -86,6 +86,27 @@ foreach {name old_net} $sram_clocks {
           [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# CLOCK INPUT BUFFER
+# The tree builder places its root buffer at the middle of the tree, which
+# left 110 um of routed net and 19.95 fF behind the clk pin. A Liberty model
+# gives its pin only that capacitance, lumped, so the chip's driver into it
+# and the ramp that the model carries from the pin to the root differed from
+# the driver into the routed net by about 6.6 ps of clock arrival at the slow
+# corner, and the model's clock arcs, which are timed at one slew at the pin,
+# did not follow the slew of the chip's clock. A buffer at the pin leaves one
+# buffer input and a few um of wire behind it and drives the rest of the net,
+# whose loads all get its delay. axi_clk has its balance buffers there
+# already (below).
+proc beside_pin {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yMin] / double($micron) + 3.0}]]
+}
+set clk_port [$block findBTerm clk]
+insert_buffer -net [[$clk_port getNet] getName] -buffer_cell $::env(CLK_INPUT_BUFFER) \
+  -location [beside_pin $clk_port] -buffer_name clk_input_buffer -net_name clk_input_net
+puts "CLOCK INPUT BUFFER $::env(CLK_INPUT_BUFFER) at [beside_pin $clk_port]"
+
 # AXI CLOCK BALANCE
 # The axi_clk tree is small and arrives ahead of the core tree, while paths
 # between the two clocks have only 1 ns. Buffers at its root bring its mean
@@ -95,9 +116,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set axi_port [$block findBTerm axi_clk]
 set axi_root [$axi_port getNet]
-set port_box [[lindex [$axi_port getBPins] 0] getBBox]
-set micron [$block getDbUnitsPerMicron]
-set axi_location [list [expr {[$port_box xCenter] / double($micron)}] [expr {[$port_box yMin] / double($micron) + 3.0}]]
+set axi_location [beside_pin $axi_port]
 for {set count 0} {$count < 12} {incr count} {
   set lag [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
   puts [format "AXI CLOCK %.1f ps ahead of the core clock" $lag]

@@ -14,7 +14,7 @@ MODEL_TOLERANCE_slow    ?= 6
 MODEL_TOLERANCE_typical ?= 4
 MODEL_TOLERANCE_fast    ?= 4
 
-.PHONY: check-models check-models-bad
+.PHONY: check-models check-models-bad clock-driver-report
 
 # $(1) is the folder of the final database, $(2) the folder of its views,
 # $(3) the folder of the check. The log stays when the check fails, and the
@@ -25,7 +25,8 @@ $(3)/flat_%.txt: $(1)/6_final.odb $(1)/6_final.spef scripts/check_models.tcl flo
 	PNR_DIR=$(1) ROUTE_CORNERS=$$* PNR_SDC=constraints/func.sdc MODEL_SIDE=flat MODEL_CORNER=$$* \
 	  MODEL_SPEF=$(1)/6_final.spef MODEL_FLAT=$$@ $(PNR_RUN) -log $(3)/flat_$$*.log scripts/check_models.tcl
 
-$(3)/check_%.pass: $(3)/flat_%.txt $(2)/$(DESIGN)_%.lib scripts/check_models.tcl flow/port_slack.tcl constraints/func.sdc
+$(3)/check_%.pass: $(3)/flat_%.txt $(2)/$(DESIGN)_%.lib scripts/check_models.tcl scripts/model_wrapper.tcl flow/port_slack.tcl \
+  constraints/func.sdc
 	$$(call run_model_check,$$*,$(2)/$(DESIGN)_$$*,$(3)/flat_$$*.txt,$(3),$(3)/check_$$*.log)
 	touch $$@
 endef
@@ -63,3 +64,25 @@ check-models-bad: $(FROZEN_MODEL_CHECK_DIR)/flat_slow.txt $(VIEWS_DIR)/$(DESIGN)
 	-$(call run_model_check,slow,$(VIEWS_DIR)/$(DESIGN)_slow,$(SHIFTED_DIR)/unchanged_slow.txt,$(SHIFTED_DIR),$(SHIFTED_DIR)/shifted.log,$(SHIFTED_DIR)/shifted_slow.lib)
 	grep -q "^check_models: FAIL slow, 1 findings" $(SHIFTED_DIR)/shifted.log
 	grep -q "^  prob_data\[17\] input_setup differs by -50.00 ps" $(SHIFTED_DIR)/shifted.log
+
+# Clock-to-output arrivals of the slow model against flat timing with
+# other buffers than the specification's on clk (scripts/clock_driver_report.tcl).
+# A report of figures for the integration notes, not a check.
+CLOCK_REPORT_DIR = $(FROZEN_MODEL_CHECK_DIR)/clock_drivers
+clock-driver-report: $(CLOCK_REPORT_DIR)/report_slow.txt
+	cat $<
+
+$(CLOCK_REPORT_DIR)/flat_slow.txt: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef scripts/clock_driver_report.tcl $(ROUTE_SETUP)
+	@mkdir -p $(@D)
+	PNR_DIR=$(PNR_DIR) ROUTE_CORNERS=slow PNR_SDC=constraints/func.sdc MODEL_SIDE=flat MODEL_CORNER=slow \
+	  MODEL_SPEF=$(PNR_DIR)/6_final.spef CLOCK_REPORT=$@ $(PNR_RUN) -log $(CLOCK_REPORT_DIR)/flat_slow.log \
+	  scripts/clock_driver_report.tcl > $(CLOCK_REPORT_DIR)/flat_slow.out 2>&1 \
+	  || { grep -v "^Warning" $(CLOCK_REPORT_DIR)/flat_slow.out | tail -5; exit 1; }
+
+$(CLOCK_REPORT_DIR)/report_slow.txt: $(CLOCK_REPORT_DIR)/flat_slow.txt $(VIEWS_DIR)/$(DESIGN)_slow_anchored.lib \
+  scripts/clock_driver_report.tcl scripts/model_wrapper.tcl
+	MODEL_SIDE=model MODEL_CORNER=slow CLOCK_REPORT=$< MODEL_LIB=$(VIEWS_DIR)/$(DESIGN)_slow_anchored.lib \
+	  MODEL_CELL_LIBS="$(ROUTE_SLOW_LIBS)" MODEL_WORK=$(CLOCK_REPORT_DIR) \
+	  timeout 600 $(STA) -no_init -no_splash -exit scripts/clock_driver_report.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+	grep "^clock_driver_report\|^  " $@.log > $@

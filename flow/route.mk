@@ -20,6 +20,7 @@ export ROUTE_DONT_USE  ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*
 # Clock tree
 export CTS_ROOT_BUFFER     ?= BUFx12_ASAP7_75t_L
 export CTS_BUFFERS         ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CLK_INPUT_BUFFER    ?= BUFx12_ASAP7_75t_L
 export AXI_BALANCE_BUFFER  ?= BUFx4_ASAP7_75t_L
 export AXI_BALANCE_STEP    ?= 16
 export MIN_CLOCK_LAYER     ?= M4
@@ -125,7 +126,7 @@ gds: $(PNR_DIR)/6_final.gds
 # Each stage depends on a content stamp of its inputs, as in pnr.mk, so it
 # reruns when their content changes and never for a date alone.
 $(eval $(call content_stamp,tree,$(PNR_DIR)/6_dpl.odb flow/cts.tcl $(ROUTE_SETUP),\
-  $(ROUTE_COMMON) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(AXI_BALANCE_BUFFER) $(AXI_BALANCE_STEP)))
+  $(ROUTE_COMMON) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CLK_INPUT_BUFFER) $(AXI_BALANCE_BUFFER) $(AXI_BALANCE_STEP)))
 $(PNR_DIR)/7_1_tree.odb: $(BUILD)/stamps/tree
 	$(PNR_RUN) -log $(PNR_DIR)/7_1_tree.log flow/cts.tcl
 
