@@ -445,6 +445,46 @@ late, for example by balancing the pin itself against its own registers and
 ignoring the clock-tree-path arcs, would see every hold constraint of this
 size as a real miss.
 
+The clock pin and the chip's clock driver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` pin of this release carries the routed net from the die edge
+to the root buffer of the tree, 110 um and 19.95 fF, which the model gives
+as the pin's lumped capacitance. The model's clock arcs (clock-to-output,
+setup and hold, clock-tree paths) are timed at the one slew that the
+specification's BUFx2 gives at the pin (section Timing models); their
+tables are not indexed by the slew at the clock pin. Both hold only for
+that driver. ``make clock-driver-report`` times four ``clk``-launched
+outputs (``corr_data[0]``, ``corr_valid``, ``ovf_valid``, ``prob_ready``)
+with a BUFx2, BUFx4 and BUFx12 on ``clk``, from the model in a
+one-instance wrapper and from flat timing of the routed database and SPEF,
+both nominal, with the 5 fF output load. On the frozen design of release
+1.0.2 (run r24), the model's arrival is later than flat timing's by:
+
+=============== =============== ===============
+Driver on clk   SS              FF
+=============== =============== ===============
+BUFx2           7.0 to 8.2 ps   6.8 to 8.3 ps
+BUFx4           16.1 to 17.4 ps 7.8 to 9.9 ps
+BUFx12          21.7 to 24.3 ps 7.7 to 9.8 ps
+=============== =============== ===============
+
+A chip that drives ``clk`` with anything but the BUFx2 of the
+specification, such as the last buffer of its own tree, therefore sees the
+block's outputs up to these figures later than they come, which makes its
+hold checks on them optimistic by that much, and sees the block's input
+registers clocked as much later, which makes its setup checks on the
+block's inputs optimistic. The chip must keep these figures as margin on
+the block's ports, or time the ports from the netlist and SPEF views.
+
+The flow can place a buffer beside the ``clk`` pin, ahead of the root
+(``CLK_INPUT_BUFFER``), which is off in this release. In run r25, with a
+``BUFx12_ASAP7_75t_L`` there, the pin's capacitance fell to 1.49 fF, the
+same report gave 0.1 to 1.5 ps at SS and 0.1 to 0.6 ps at FF for all three
+drivers, and the model check passed on every port (section Status). It is
+not in this release because r25's frozen design missed sign-off by
+0.295 ps of hold at FF and one pin of slew.
+
 Resets
 ~~~~~~
 
@@ -535,5 +575,14 @@ cannot carry the delay of a driver into the resistive net behind the pin,
 and a difference of this kind stays with any driver that the chip puts on
 ``clk``. These two ports carry no data in functional mode, where
 ``scan_en`` is held low. The chip must time ``scan_in[15]`` and
-``scan_out[15]`` from the netlist and SPEF views.
+``scan_out[15]`` from the netlist and SPEF views. The four findings (two
+ports, two designs) are listed as open items of the project's own in the
+sign-off pending list.
+
+With a buffer beside the ``clk`` pin (section The clock pin and the chip's
+clock driver), the pin's net is a few um long and its lumped capacitance
+equals the routed net's. In run r25 the model check of both designs then
+passed at SS, TT and FF on every port, ``scan_in[15]`` and ``scan_out[15]``
+included, with a largest difference of 2.98 ps at SS, 1.89 ps at TT and
+1.23 ps at FF.
 

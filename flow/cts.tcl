@@ -96,16 +96,21 @@ foreach {name old_net} $sram_clocks {
 # did not follow the slew of the chip's clock. A buffer at the pin leaves one
 # buffer input and a few um of wire behind it and drives the rest of the net,
 # whose loads all get its delay. axi_clk has its balance buffers there
-# already (below).
+# already (below). With CLK_INPUT_BUFFER empty, no buffer is inserted
+# (flow/route.mk).
 proc beside_pin {port} {
   set box [[lindex [$port getBPins] 0] getBBox]
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yMin] / double($micron) + 3.0}]]
 }
-set clk_port [$block findBTerm clk]
-insert_buffer -net [[$clk_port getNet] getName] -buffer_cell $::env(CLK_INPUT_BUFFER) \
-  -location [beside_pin $clk_port] -buffer_name clk_input_buffer -net_name clk_input_net
-puts "CLOCK INPUT BUFFER $::env(CLK_INPUT_BUFFER) at [beside_pin $clk_port]"
+if {$::env(CLK_INPUT_BUFFER) ne ""} {
+  set clk_port [$block findBTerm clk]
+  insert_buffer -net [[$clk_port getNet] getName] -buffer_cell $::env(CLK_INPUT_BUFFER) \
+    -location [beside_pin $clk_port] -buffer_name clk_input_buffer -net_name clk_input_net
+  puts "CLOCK INPUT BUFFER $::env(CLK_INPUT_BUFFER) at [beside_pin $clk_port]"
+} else {
+  puts "CLOCK INPUT BUFFER none"
+}
 
 # AXI CLOCK BALANCE
 # The axi_clk tree is small and arrives ahead of the core tree, while paths

@@ -20,7 +20,8 @@ MODEL_TOLERANCE_fast    ?= 4
 # $(3) the folder of the check. The log stays when the check fails, and the
 # stamp is written only when it passes.
 define model_check_rules
-$(3)/flat_%.txt: $(1)/6_final.odb $(1)/6_final.spef scripts/check_models.tcl flow/port_slack.tcl $(ROUTE_SETUP)
+$(3)/flat_%.txt: $(1)/6_final.odb $(1)/6_final.spef scripts/check_models.tcl scripts/model_wrapper.tcl \
+  flow/port_slack.tcl $(ROUTE_SETUP)
 	@mkdir -p $$(@D)
 	PNR_DIR=$(1) ROUTE_CORNERS=$$* PNR_SDC=constraints/func.sdc MODEL_SIDE=flat MODEL_CORNER=$$* \
 	  MODEL_SPEF=$(1)/6_final.spef MODEL_FLAT=$$@ $(PNR_RUN) -log $(3)/flat_$$*.log scripts/check_models.tcl
@@ -65,24 +66,29 @@ check-models-bad: $(FROZEN_MODEL_CHECK_DIR)/flat_slow.txt $(VIEWS_DIR)/$(DESIGN)
 	grep -q "^check_models: FAIL slow, 1 findings" $(SHIFTED_DIR)/shifted.log
 	grep -q "^  prob_data\[17\] input_setup differs by -50.00 ps" $(SHIFTED_DIR)/shifted.log
 
-# Clock-to-output arrivals of the slow model against flat timing with
-# other buffers than the specification's on clk (scripts/clock_driver_report.tcl).
-# A report of figures for the integration notes, not a check.
+# Clock-to-output arrivals of the slow and fast models against flat timing
+# with other buffers than the specification's on clk
+# (scripts/clock_driver_report.tcl). A report of figures for the integration
+# notes, not a check.
 CLOCK_REPORT_DIR = $(FROZEN_MODEL_CHECK_DIR)/clock_drivers
-clock-driver-report: $(CLOCK_REPORT_DIR)/report_slow.txt
-	cat $<
+CLOCK_REPORT_CORNERS ?= slow fast
+clock-driver-report: $(foreach corner,$(CLOCK_REPORT_CORNERS),$(CLOCK_REPORT_DIR)/report_$(corner).txt)
+	cat $^
 
-$(CLOCK_REPORT_DIR)/flat_slow.txt: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef scripts/clock_driver_report.tcl $(ROUTE_SETUP)
+$(CLOCK_REPORT_DIR)/flat_%.txt: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef scripts/clock_driver_report.tcl \
+  scripts/model_wrapper.tcl $(ROUTE_SETUP)
 	@mkdir -p $(@D)
-	PNR_DIR=$(PNR_DIR) ROUTE_CORNERS=slow PNR_SDC=constraints/func.sdc MODEL_SIDE=flat MODEL_CORNER=slow \
-	  MODEL_SPEF=$(PNR_DIR)/6_final.spef CLOCK_REPORT=$@ $(PNR_RUN) -log $(CLOCK_REPORT_DIR)/flat_slow.log \
-	  scripts/clock_driver_report.tcl > $(CLOCK_REPORT_DIR)/flat_slow.out 2>&1 \
-	  || { grep -v "^Warning" $(CLOCK_REPORT_DIR)/flat_slow.out | tail -5; exit 1; }
+	PNR_DIR=$(PNR_DIR) ROUTE_CORNERS=$* PNR_SDC=constraints/func.sdc MODEL_SIDE=flat MODEL_CORNER=$* \
+	  MODEL_SPEF=$(PNR_DIR)/6_final.spef CLOCK_REPORT=$@ $(PNR_RUN) -log $(CLOCK_REPORT_DIR)/flat_$*.log \
+	  scripts/clock_driver_report.tcl > $(CLOCK_REPORT_DIR)/flat_$*.out 2>&1 \
+	  || { grep -v "^Warning" $(CLOCK_REPORT_DIR)/flat_$*.out | tail -5; exit 1; }
 
-$(CLOCK_REPORT_DIR)/report_slow.txt: $(CLOCK_REPORT_DIR)/flat_slow.txt $(VIEWS_DIR)/$(DESIGN)_slow_anchored.lib \
+# The nominal model with the output load taken out (*_anchored.lib) is
+# written by the rule of the model itself, which is the prerequisite here.
+$(CLOCK_REPORT_DIR)/report_%.txt: $(CLOCK_REPORT_DIR)/flat_%.txt $(VIEWS_DIR)/$(DESIGN)_%.lib \
   scripts/clock_driver_report.tcl scripts/model_wrapper.tcl
-	MODEL_SIDE=model MODEL_CORNER=slow CLOCK_REPORT=$< MODEL_LIB=$(VIEWS_DIR)/$(DESIGN)_slow_anchored.lib \
-	  MODEL_CELL_LIBS="$(ROUTE_SLOW_LIBS)" MODEL_WORK=$(CLOCK_REPORT_DIR) \
+	MODEL_SIDE=model MODEL_CORNER=$* CLOCK_REPORT=$< MODEL_LIB=$(VIEWS_DIR)/$(DESIGN)_$*_anchored.lib \
+	  MODEL_CELL_LIBS="$(ROUTE_$(shell echo $* | tr a-z A-Z)_LIBS)" MODEL_WORK=$(CLOCK_REPORT_DIR) \
 	  timeout 600 $(STA) -no_init -no_splash -exit scripts/clock_driver_report.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 	grep "^clock_driver_report\|^  " $@.log > $@

@@ -20,7 +20,16 @@ export ROUTE_DONT_USE  ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*
 # Clock tree
 export CTS_ROOT_BUFFER     ?= BUFx12_ASAP7_75t_L
 export CTS_BUFFERS         ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CLK_INPUT_BUFFER    ?= BUFx12_ASAP7_75t_L
+# A buffer beside the clk pin ahead of the tree's root (flow/cts.tcl), empty
+# for none. With BUFx12_ASAP7_75t_L, run r25 passed the model check on every
+# port of both designs and brought the model's clk-to-output within 1.5 ps
+# of flat timing for a BUFx2 to BUFx12 clock driver, but its reroute stage
+# left the frozen design 0.295 ps short of hold at FF and one pin over the
+# slew limit, which Vt swaps cannot mend (runs/22-clock-input-buffer-r25.rst).
+# It stays off until the frozen flow has a last repair stage with
+# incremental routing on its routed database; off, the flow builds release
+# 1.0.2's databases.
+export CLK_INPUT_BUFFER    ?=
 export AXI_BALANCE_BUFFER  ?= BUFx4_ASAP7_75t_L
 export AXI_BALANCE_STEP    ?= 16
 export MIN_CLOCK_LAYER     ?= M4

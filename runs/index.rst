@@ -219,3 +219,10 @@ clone of commit 116bf1c, the release run of release 1.0.2, with r18's row
 definitions. Its final databases and GDS of both designs are byte-identical
 to r23's, both sign-off runs give SIGNOFF PASS under the release bars, and
 the model check fails on two ports alone (``runs/21-release-r24.rst``).
+
+r25 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
+06ac6b1, with a buffer beside the ``clk`` pin. The model check passed on
+every port of both designs, and the ECO design gave SIGNOFF PASS, but the
+frozen design missed hold at FF by 0.295 ps and slew on one pin, so the
+buffer stays off and ``runs/signoff.csv`` keeps r21's record
+(``runs/22-clock-input-buffer-r25.rst``).

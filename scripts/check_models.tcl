@@ -34,11 +34,8 @@ set left_out {
 # The final database with its SPEF at one corner, under the functional SDC
 # as sign-off reads it
 if {$::env(MODEL_SIDE) eq "flat"} {
-  source flow/route_setup.tcl
-  read_stage $build/6_final.odb
-  load_rc
-  read_spef -corner $corner $::env(MODEL_SPEF)
-  load_constraints
+  source scripts/model_wrapper.tcl
+  read_flat_corner
   set out [open $::env(MODEL_FLAT).tmp w]
   foreach row [port_table] {
     puts $out "PORT [join $row]"

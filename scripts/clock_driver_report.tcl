@@ -38,11 +38,8 @@ proc arrivals {} {
 }
 
 if {$::env(MODEL_SIDE) eq "flat"} {
-  source flow/route_setup.tcl
-  read_stage $build/6_final.odb
-  load_rc
-  read_spef -corner $corner $::env(MODEL_SPEF)
-  load_constraints
+  source scripts/model_wrapper.tcl
+  read_flat_corner
   unset_timing_derate
   set out [open $::env(CLOCK_REPORT).tmp w]
   dict for {driver figures} [arrivals] {

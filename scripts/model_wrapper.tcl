@@ -1,3 +1,14 @@
+# FLAT TIMING OF ONE CORNER
+# In openroad: the final database of PNR_DIR with MODEL_SPEF at MODEL_CORNER,
+# under PNR_SDC as sign-off reads it.
+proc read_flat_corner {} {
+  uplevel #0 source flow/route_setup.tcl
+  read_stage $::build/6_final.odb
+  load_rc
+  read_spef -corner $::env(MODEL_CORNER) $::env(MODEL_SPEF)
+  load_constraints
+}
+
 # MODEL IN A WRAPPER
 # Reads the kit's cells and the model (MODEL_CELL_LIBS, MODEL_LIB), writes a
 # module that holds one instance u_block of the design with every port of

@@ -56,11 +56,24 @@ In r24:
 - Every project check passes on both designs except the model check
   (Open, below), which fails on `scan_in[15]` and `scan_out[15]` alone, so
   `make signoff` ended with an error from that check alone.
-- `signoff/pending` is empty. The model check is the project's own, not a
-  sign-off check: `signoff` refuses a pending row
-  `campion_mwpm:model_check` (`SIGNOFF ERROR: ... must name one check of
-  this configuration`), so the check's open item stands in this README and
-  in the integration notes.
+- Release 1.0.2's `signoff/pending` was empty, since `signoff` refuses a
+  row `campion_mwpm:model_check` (`SIGNOFF ERROR: ... must name one check
+  of this configuration`). The model check is the project's own, and a row
+  whose name is not a configuration's is the project's own too: the
+  current commit lists the check's four open items (two ports, two
+  designs) under `model-check:campion_mwpm*:...`. A `signoff run
+  signoff/campion_mwpm.toml --release` on r24's build with two such rows
+  gave SIGNOFF PASS (29 passed), so the release bars accept them.
+
+After the release, the current commit adds a clock driver report and a
+flow option for a buffer beside the `clk` pin (`CLK_INPUT_BUFFER` in
+`flow/route.mk`), off by default. Off, the clock-tree stage rebuilt r24's
+`7_1_tree.odb` byte for byte from r24's placement, so the flow builds
+release 1.0.2's databases and every figure below stands. Run r25, a
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 06ac6b1,
+where the buffer was on, is recorded in `runs/22-clock-input-buffer-r25.rst`:
+the model check passed on every port, but the frozen design missed
+sign-off (Open, below).
 
 Not applicable, with sign-off's reasons: `antenna`, since the kit has no
 antenna rules; `rebuilt` and `faults`, since none is listed; `levels`,
@@ -101,7 +114,9 @@ Closed:
   the nine macros (Integration notes, section SRAM power).
 - The port register, clock, electrical and hold items closed in release
   1.0 stay closed (r24's figures equal r20's).
-- CI passes on a fresh clone with an empty HOME: 725 s at commit 0bd6de2.
+- CI passes on a fresh clone with an empty HOME: 725 s at commit 0bd6de2,
+  921 s for the landing of commit 8b0b4df, and about 870 s for commit
+  06ac6b1 on the build machine.
 
 Open:
 
@@ -127,6 +142,37 @@ Open:
   cannot be modelled; the integration notes (section Timing models) give
   the split and tell the chip to time these two ports from the netlist and
   SPEF views. The failing case (one arc moved by 50 ps) fails as it must.
+  The four findings (two ports, two designs) stand in `signoff/pending`
+  with their figures from r24, and the buffer beside the `clk` pin
+  removes them (below).
+- The Liberty models' clock arcs follow one slew at the `clk` pin, the
+  one that the specification's BUFx2 gives there, and the pin carries the
+  19.95 fF of routed port net behind it as a lumped capacitance. `make
+  clock-driver-report` times four `clk`-launched outputs from the model
+  and from flat timing of the database with a BUFx2, BUFx4 and BUFx12 on
+  `clk`, nominal. On release 1.0.2's databases (r24) the model's
+  clock-to-output is 7.0 to 8.2 ps later than flat timing with the BUFx2,
+  and up to 24.3 ps later at SS (BUFx12) and 9.9 ps at FF (BUFx4). A chip that
+  drives `clk` with its own clock buffer therefore reads block outputs up to
+  that much late (optimistic hold at the chip) and block inputs captured
+  as late (optimistic setup). The integration notes (section Timing
+  models) tell the chip to keep that margin or to time the ports from the
+  netlist and SPEF views.
+- The buffer beside the `clk` pin removes both model faults above. In r25
+  the pin took 1.49 fF, the model check passed on every port of both
+  designs at SS, TT and FF (largest difference 2.98 ps), and the
+  model's clock-to-output lay within 0.1 to 1.5 ps of flat timing for all
+  three drivers at SS and FF. But the reroute stage, which routes the
+  whole block again, left the frozen design's sign-off with two misses:
+  hold at FF -0.295 ps on one endpoint (`scan_in[9]` to a scan input of
+  `u_gather.u_crossbar.stage_offset[2][0]`) and one pin at 0.3276 ns of
+  slew against 0.32 ns at SS (`_124931_/A`, at the end of a 158 um net
+  from an OA21x2 SLVT, the largest OA21). Neither can be mended by the
+  post-route Vt swaps, which change no wire. The ECO design, built from
+  that database, inherited both and mended them in its own repair with
+  incremental routing (9 buffers, 20 nets routed again), and gave SIGNOFF
+  PASS. The option stays off until the frozen flow has such a last repair
+  stage on its routed database.
 - The sign-off power total adds the specification's macro power to the
   macro views' own, so its 81.5 mW counts the macros twice; the block with
   the specification's macro power takes about 56 mW.
@@ -202,6 +248,7 @@ the others are present.
 | `make eco-checks` | Banned instances, macros and pin table against the frozen database, each with its failing case, and the SLVT, scan and clock checks on the ECO database |
 | `make check-abstract`, `check-abstract-square` | The abstract check on both designs' LEF views (obstructions over the L on every used layer, no shape in the notch), and its failing case on the square abstract written from the same database |
 | `make check-models`, `check-models-bad` | Each Liberty model in a one-instance wrapper against flat timing of its database and SPEF, three corners and both designs, and its failing case on a model with one arc moved by 50 ps |
+| `make clock-driver-report` | `clk`-launched output arrivals from the slow and fast models against flat timing, with a BUFx2, BUFx4 and BUFx12 on `clk` (a report, not a check) |
 | `make sram-power-table`, `worst-paths` | `doc/sram_power.rst` and `build/reports/worst_paths.rst` from the sign-off runs' own reports |
 | `make repeat-cts` | The clock-tree repair stage run twice more from the build's tree, each in processes of its own, and compared byte for byte with the build's |
 | `make signoff` | The whole flow, then the frozen design's sign-off run and checks beside the ECO, then the ECO's sign-off run and checks (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars against it (the two are refused together) |
