@@ -136,7 +136,7 @@ ECO_SIGNOFF_CONFIG ?= signoff/campion_mwpm_eco.toml
 
 signoff: all
 	$(MAKE) -k -j2 signoff-frozen signoff-eco; status=$$?; \
-	  $(MAKE) -k check-models check-models-bad clock-driver-report sram-power-table worst-paths || status=1; exit $$status
+	  $(MAKE) -k check-models check-models-bad clock-driver-report sram-power-table worst-paths power-half-window || status=1; exit $$status
 
 signoff-frozen:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS); status=$$?; \

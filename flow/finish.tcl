@@ -1,7 +1,7 @@
 source flow/route_setup.tcl
 set start [clock seconds]
 
-read_stage $build/9_swap.odb
+read_stage $build/9_repair.odb
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -19,3 +19,15 @@ sram-power-table: scripts/sram_power.py
 # Worst setup paths at SS and hold paths at FF
 worst-paths: scripts/worst_paths.py
 	python3 scripts/worst_paths.py $(TABLE_FOLDERS) --output $(WORST_PATHS_TABLE) > /dev/null
+
+# Power over the first half of the decoding window, against the sign-off
+# check's whole window, shows whether the window is long enough
+POWER_HALF_DIR ?= $(BUILD)/power_half
+.PHONY: power-half-window
+power-half-window: scripts/power_window.py
+	@mkdir -p $(POWER_HALF_DIR) $(BUILD)/reports
+	sed 's/^to_ns = "decode_end_ns"$$/to_ns = "decode_half_ns"/' $(SIGNOFF_CONFIG) > $(POWER_HALF_DIR)/$(DESIGN).toml
+	grep -q '^to_ns = "decode_half_ns"$$' $(POWER_HALF_DIR)/$(DESIGN).toml
+	signoff run $(POWER_HALF_DIR)/$(DESIGN).toml --only power -j $(NUM_THREADS) --out $(SIGNOFF_DIR)/power_half > $(POWER_HALF_DIR)/signoff.log 2>&1; \
+	  status=$$?; tail -2 $(POWER_HALF_DIR)/signoff.log; test $$status -eq 0 || grep -q "SIGNOFF PARTIAL" $(POWER_HALF_DIR)/signoff.log || exit 1
+	python3 scripts/power_window.py $(SIGNOFF_DIR)/$(DESIGN) $(SIGNOFF_DIR)/power_half | tee $(BUILD)/reports/power_window.txt

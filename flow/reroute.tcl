@@ -49,20 +49,7 @@ if {!$::env(REROUTE_REPAIR)} {
 
 # PIN SETS BEFORE REPAIR
 # A net is routed again when its pins change or one of its cells moves.
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-set before [net_pins $block]
+set before [pin_places $block]
 
 # REPAIR
 # Repair runs with no global routes in memory. With the incremental router
@@ -111,7 +98,7 @@ check_placement
 # with only the changed nets' wires removed (1,140 of them), its first round
 # on a copy of r11 had 1.67 million markers at 30% and was stopped.
 set changed 0
-dict for {name pins} [net_pins $block] {
+dict for {name pins} [pin_places $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
   incr changed
 }

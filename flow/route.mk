@@ -21,15 +21,13 @@ export ROUTE_DONT_USE  ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*
 export CTS_ROOT_BUFFER     ?= BUFx12_ASAP7_75t_L
 export CTS_BUFFERS         ?= BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # A buffer beside the clk pin ahead of the tree's root (flow/cts.tcl), empty
-# for none. With BUFx12_ASAP7_75t_L, run r25 passed the model check on every
-# port of both designs and brought the model's clk-to-output within 1.5 ps
-# of flat timing for a BUFx2 to BUFx12 clock driver, but its reroute stage
-# left the frozen design 0.295 ps short of hold at FF and one pin over the
-# slew limit, which Vt swaps cannot mend (runs/22-clock-input-buffer-r25.rst).
-# It stays off until the frozen flow has a last repair stage with
-# incremental routing on its routed database; off, the flow builds release
-# 1.0.2's databases.
-export CLK_INPUT_BUFFER    ?=
+# for none. The tree builder left the port net 110 um long, and the Liberty
+# models lumped its 19.95 fF into the clk pin. With the buffer, run r25
+# passed the model check on every port of both designs and brought the
+# model's clk-to-output within 1.5 ps of flat timing for a BUFx2 to BUFx12
+# clock driver. Its two small misses after the second route are left to
+# the last repair stage.
+export CLK_INPUT_BUFFER    ?= BUFx12_ASAP7_75t_L
 export AXI_BALANCE_BUFFER  ?= BUFx4_ASAP7_75t_L
 export AXI_BALANCE_STEP    ?= 16
 export MIN_CLOCK_LAYER     ?= M4
@@ -105,6 +103,14 @@ export SLVT_SWAP_MARGIN    ?= 20
 # With REROUTE_REPAIR = 0 the reroute stage only reports the routed timing and passes
 # the routed database on unchanged, as in the first full pass (r4c).
 export REROUTE_REPAIR          ?= 1
+# Margins of the last repair, on the extracted parasitics of the routed
+# database, in ps and in percent of the slew and capacitance limits. Only
+# the changed nets are routed again, so the result moves little from the
+# repaired figures, as in the kit-update ECO.
+export LAST_REPAIR_SETUP_MARGIN ?= 5
+export LAST_REPAIR_HOLD_MARGIN  ?= 5
+export LAST_REPAIR_SLEW_MARGIN  ?= 5
+export LAST_REPAIR_CAP_MARGIN   ?= 5
 # Plain fillers only, because decap cells added after routing can break
 # spacing to the wires. Every Vt needs its own, since a gap takes the implant
 # of its neighbours.
@@ -122,13 +128,14 @@ ROUTE_COMMON = $(ROUTE_CORNERS) $(ROUTE_SLOW_LIBS) $(ROUTE_FAST_LIBS) $(ROUTE_DO
   $(PORT_PATTERNS) $(PORT_SKEW_LIMIT) $(PORT_SKEW_TARGET) $(PORT_SKEW_BUFFER)
 
 # STAGES
-.PHONY: cts grt drt reroute swap final gds views
+.PHONY: cts grt drt reroute swap repair final gds views
 
 cts: $(PNR_DIR)/7_cts.odb
 grt: $(PNR_DIR)/8_grt.odb
 drt: $(PNR_DIR)/9_drt.odb
 reroute: $(PNR_DIR)/9_reroute.odb
 swap: $(PNR_DIR)/9_swap.odb
+repair: $(PNR_DIR)/9_repair.odb
 final: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 
@@ -176,7 +183,10 @@ $(PNR_DIR)/9_drt.odb: $(BUILD)/stamps/drt
 
 # The last misses are repaired on the extracted timing of the routed
 # database, and the block is then routed again from fresh guides
-# (flow/reroute.tcl says why not only the changed nets).
+# (flow/reroute.tcl says why not only the changed nets). The full second
+# route stays: in r25 the first route left 224 slew and capacitance misses,
+# and their repair changed 16,452 nets (738 buffers, 1,205 hold buffers),
+# against the 14 to 20 nets on which incremental routing has been run.
 $(eval $(call content_stamp,reroute,$(PNR_DIR)/9_drt.odb flow/reroute.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(DRT_END_ITERATION) \
   $(REROUTE_SETUP_MARGIN) $(REROUTE_HOLD_MARGIN) $(REROUTE_SLEW_MARGIN) $(REROUTE_CAP_MARGIN) $(REROUTE_REPAIR) $(ROUTE_THREADS) $(SLVT_LIMIT)))
@@ -192,7 +202,17 @@ $(PNR_DIR)/9_swap.odb: $(BUILD)/stamps/swap
 	SWAP_PASS=find $(PNR_RUN) -log $(PNR_DIR)/9_swap_find.log flow/vt_swap.tcl
 	SWAP_PASS=apply $(PNR_RUN) -log $(PNR_DIR)/9_swap.log flow/vt_swap.tcl
 
-$(eval $(call content_stamp,final,$(PNR_DIR)/9_swap.odb flow/finish.tcl $(ROUTE_SETUP),\
+# The misses left after the swaps, on the extracted parasitics at SS and FF,
+# are repaired by sizing and buffering, and only the nets that change are
+# routed again (flow/last_repair.tcl).
+$(eval $(call content_stamp,repair,$(PNR_DIR)/9_swap.odb flow/last_repair.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
+  $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(DRT_END_ITERATION) $(ROUTE_THREADS) \
+  $(LAST_REPAIR_SETUP_MARGIN) $(LAST_REPAIR_HOLD_MARGIN) $(LAST_REPAIR_SLEW_MARGIN) $(LAST_REPAIR_CAP_MARGIN)))
+$(PNR_DIR)/9_repair.odb: $(BUILD)/stamps/repair
+	REPAIR_PASS=extract $(PNR_RUN) -log $(PNR_DIR)/9_repair_extract.log flow/last_repair.tcl
+	REPAIR_PASS=repair $(PNR_RUN) -log $(PNR_DIR)/9_repair.log flow/last_repair.tcl
+
+$(eval $(call content_stamp,final,$(PNR_DIR)/9_repair.odb flow/finish.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(FILL_CELLS)))
 $(PNR_DIR)/6_final.odb: $(BUILD)/stamps/final
 	$(PNR_RUN) -log $(PNR_DIR)/10_final.log flow/finish.tcl

@@ -698,3 +698,129 @@ proc balance_port_registers {} {
   puts "PORT SKEW BUFFERS $added"
   report_port_registers
 }
+
+# INCREMENTAL REPAIR
+# Each net's pins as instance, pin, footprint, place and orientation. The
+# Vt flavors of a cell share one layout, so a Vt swap changes no wire.
+proc pin_places {block} {
+  set places {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [footprint $inst] \
+                       [$inst getLocation] [$inst getOrient]]
+    }
+    dict set places [$net getName] [lsort $terms]
+  }
+  return $places
+}
+
+proc footprint {inst} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+}
+
+# Signal nets that join two or more pins and have no wire.
+proc unrouted_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+  }
+  return $open
+}
+
+proc instance_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [footprint $inst] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# Repair on the extracted parasitics of a routed database. Slew and setup
+# repair buffer with ordinary buffers, and the HB delay cells serve hold
+# repair alone: in r17 the ECO buffered a long input wire with HB1xp67
+# cells, and the path read -6.5 ps of hold at FF once routed. Buffers on slow
+# nets can take hold below zero on short paths through them, so hold is read
+# again after the other repairs, with the margin.
+proc repair_routed {slew_margin cap_margin setup_margin hold_margin {excluded {}}} {
+  set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  }
+  set_repair_cells
+  if {[llength $excluded]} { set_dont_use $excluded }
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+
+# Cells that kept their footprint are locked, so only new and resized cells
+# move. Returns the nets whose pins changed, which alone are routed again.
+proc legalize_repair {block cells_before pins_before} {
+  set statuses {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [footprint $inst]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set statuses $name PLACED
+    $inst setPlacementStatus LOCKED
+  }
+  clear_notch
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  connect_supplies
+  check_placement
+  set changed {}
+  dict for {name places} [pin_places $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $places} continue
+    lappend changed $name
+  }
+  return $changed
+}
+
+# The incremental router (global_route -start_incremental, called before
+# repair) learns of a net from the database's callbacks, so each changed net
+# has one pin disconnected and connected again, and its wires are then
+# removed. A net left without wire is routed again from a full global route
+# of the block, and one still open after that stops the stage.
+proc route_changed_nets {block changed report_prefix threads} {
+  set rerouted 0
+  foreach name $changed {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  global_route -end_incremental -congestion_report_file ${report_prefix}congestion.rpt -allow_congestion
+  set_thread_count $threads
+  detailed_route -output_drc ${report_prefix}drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+  set open [unrouted_nets $block]
+  puts "NETS OPEN AFTER ROUTING [llength $open]"
+  if {[llength $open]} {
+    puts "NETS OPEN: [join [lrange $open 0 19] { }]"
+    global_route -congestion_report_file ${report_prefix}congestion_full.rpt -allow_congestion
+    detailed_route -output_drc ${report_prefix}drc_full.rpt \
+      -droute_end_iter $::env(DRT_END_ITERATION) -drc_report_iter_step 1 -verbose 1
+    set open [unrouted_nets $block]
+    puts "NETS OPEN AFTER FULL ROUTING [llength $open]"
+    if {[llength $open]} { error "[llength $open] nets have no wire: [join [lrange $open 0 19] { }]" }
+  }
+  check_antennas -report_file ${report_prefix}antennas.rpt
+  return $rerouted
+}

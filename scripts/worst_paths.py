@@ -196,8 +196,14 @@ def limit(path, side, macros):
         return kind, "clock gate enable"
     if kind == "scan input":
         return kind, "scan shift path" if side == "hold" else "scan input path"
+    # Skew that takes more than the path's slack is the path's limit, however
+    # deep its logic: a later capture costs hold, an earlier one setup.
+    skew = path["skew"] or 0.0
+    cost = skew if side == "hold" else -skew
+    if cost > 0 and cost > path["slack"]:
+        return kind, f"clock skew {cost * 1e3:.1f} ps"
     if side == "hold":
-        return kind, "short path against skew" if (path["skew"] or 0) > 0 else "short path"
+        return kind, "short path against skew" if skew > 0 else "short path"
     return kind, "logic depth"
 
 

@@ -95,4 +95,8 @@ reason = "scan_mode bypasses the synchronizers, so the tester drives the resets 
 
 # POWER
 [power]
+# The sustained decoding window, from the first problem accepted to the last
+# correction. The table load ahead of it is 91% of the run's cycles.
 workload = "test=workload"
+from_ns = "decode_start_ns"
+to_ns = "decode_end_ns"

@@ -134,6 +134,8 @@ module campion_mwpm_tb;
   longint accept_cycle [MAX_PROBLEMS];
   longint valid_cycle [MAX_PROBLEMS];
   longint done_cycle [MAX_PROBLEMS];
+  realtime accept_ns [MAX_PROBLEMS];
+  realtime done_ns [MAX_PROBLEMS];
   bit done [MAX_PROBLEMS];
   bit loose [MAX_PROBLEMS];
   int accepted_total = 0;
@@ -365,6 +367,7 @@ module campion_mwpm_tb;
         accepted_total++;
         count_problems++;
         accept_cycle[offer_index] = cycle;
+        accept_ns[offer_index] = $realtime;
         done[offer_index] = 1'b0;
         if (!axi_rst_n)
           transfers_in_axi_reset++;
@@ -392,6 +395,7 @@ module campion_mwpm_tb;
           check_correction(index, corr_data);
         done[index] = 1'b1;
         done_cycle[index] = cycle;
+        done_ns[index] = $realtime;
         delivered_total++;
       end
     end
@@ -408,6 +412,7 @@ module campion_mwpm_tb;
           fail($sformatf("overflow word %h where %s (%h) was next on ovf_*%s", ovf_data, describe(index), problems[index], outstanding_tag(ovf_data[207:203])));
         done[index] = 1'b1;
         done_cycle[index] = cycle;
+        done_ns[index] = $realtime;
         delivered_total++;
       end
     end
@@ -933,6 +938,22 @@ module campion_mwpm_tb;
         last_out = done_cycle[i];
     end
     interval_out = real'(last_out - first_out) / real'(count - 1);
+
+    // Power is judged from the first acceptance to the last result, with
+    // the table load before it. The half window shows how steady it is.
+    begin
+      realtime window_start = accept_ns[first];
+      realtime window_end = done_ns[first];
+      realtime window_half;
+      for (int i = first; i < first + count; i++)
+        if (done_ns[i] > window_end)
+          window_end = done_ns[i];
+      window_half = window_start + (window_end - window_start) / 2.0;
+      $display("FIGURE decode_start_ns %0.3f", window_start);
+      $display("FIGURE decode_half_ns %0.3f", window_half);
+      $display("FIGURE decode_end_ns %0.3f", window_end);
+      $display("FIGURE decode_cycles %0d", last_out - accept_cycle[first]);
+    end
     interval_in = real'(accept_cycle[first + count - 1] - accept_cycle[first]) / real'(count - 1);
     $display("workload: %0d problems, mean acceptance interval %0.2f cycles, mean result interval %0.2f cycles",
              count, interval_in, interval_out);
