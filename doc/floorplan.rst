@@ -175,6 +175,20 @@ The overflow pins start at the inner corner, where the gather, dispatch and
 enumerator wiring already meets. At four tracks a pin that corner overflowed
 in global routing, so they stand eight tracks apart.
 
+Clock input buffer
+~~~~~~~~~~~~~~~~~~
+
+The ``clk`` pin is on M5 in the middle of the south edge, at x = 107.244 um.
+The clock tree stage places a ``BUFx12_ASAP7_75t_L`` 3 um north of it
+(``clk_input_buffer``, ``CLK_INPUT_BUFFER`` in ``flow/route.mk``), ahead of
+the tree's root. Without it the tree builder left 110 um of routed net
+between the pin and the root buffer, and the Liberty models lumped its
+19.95 fF into the ``clk`` pin, which made the models' clock arcs depend on
+the chip's clock driver. With the buffer the pin carries 1.49 fF (run r25).
+The BUFx12 is the tree's own root cell, the strongest buffer in
+``CTS_BUFFERS``, so it drives the former port net with the edge that the
+root had, and the tree below it stays as it was built.
+
 Power grid
 ----------
 

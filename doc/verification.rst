@@ -142,6 +142,13 @@ queue takes the first problems at up to one per cycle. The spacing of accepted
 problems over the whole set (printed as the mean acceptance interval) therefore
 reads low until the queue is full. The run fails above 12 cycles.
 
+The ``workload`` run also prints the window in which power is judged, from
+the acceptance of the first problem of the sustained set to its last
+correction, in ns (``decode_start_ns``, ``decode_end_ns``), with the middle
+of that window (``decode_half_ns``) and its length in cycles
+(``decode_cycles``, 3,641 for the 400 problems of the set). The table load
+lies before the window, so the power check sees the block while it decodes.
+
 Runs
 ----
 
@@ -155,8 +162,8 @@ Runs
    * - ``workload``
      - sustained
      - All results exact with ``prob_valid`` and both readies held high.
-       Interval figure and a limit of 12 cycles. Its activity is used for
-       power.
+       Interval figure and a limit of 12 cycles. Its activity over the
+       decoding window is used for power.
    * - ``latency``
      - latency
      - Each problem alone into an idle block: accepted on the next edge,

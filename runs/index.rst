@@ -226,3 +226,8 @@ every port of both designs, and the ECO design gave SIGNOFF PASS, but the
 frozen design missed hold at FF by 0.295 ps and slew on one pin, so the
 buffer stays off and ``runs/signoff.csv`` keeps r21's record
 (``runs/22-clock-input-buffer-r25.rst``).
+
+Two records are probes on r24's databases in scratch folders, not runs of
+the flow: the power and static IR items with the decoding window
+(``23-power-window-r24.rst``) and the clock-tree reading of the scheduler's
+worst paths (``24-clock-skew-scheduler.rst``).
