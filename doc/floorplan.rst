@@ -345,6 +345,45 @@ Each stage reads the previous database, so a change reruns only the stages
 after it. ``make congestion`` routes the placed database globally and
 ``make ir`` runs the static drop, neither writing a database.
 
+The clock tree and routing stages follow (``flow/route.mk``):
+
+======================= ================================ ====================
+Database                Script                           Content
+======================= ================================ ====================
+``7_1_tree.odb``        ``flow/cts.tcl``                 Clock trees, clock
+                                                         input buffer,
+                                                         ``axi_clk`` balance
+``7_cts.odb``           ``flow/cts_repair.tcl``,         Timing repair at SS
+                        ``flow/mirror.tcl``              and FF, mirroring
+``8_grt.odb``           ``flow/global_route.tcl``        Global route, repair
+                                                         on its wires, SLVT
+                                                         pass
+``9_drt.odb``           ``flow/detail_route.tcl``        Detailed route
+``9_reroute.odb``       ``flow/reroute.tcl``             Repair on extracted
+                                                         parasitics, second
+                                                         full route
+``9_swap.odb``          ``flow/vt_swap.tcl``             SLVT twins, no wire
+                                                         changed
+``9_repair.odb``        ``flow/last_repair.tcl``         Last repair on
+                                                         extracted parasitics,
+                                                         changed nets routed
+                                                         again
+``6_final.odb``         ``flow/finish.tcl``              Fill, supply
+                                                         connection, final
+                                                         reports
+======================= ================================ ====================
+
+The last repair extracts the swapped database and times it at SS and FF
+as sign-off does. Where nothing misses by its margins (5 ps of setup and
+hold, 5% of the slew and capacitance limits), it passes the database on
+unchanged. Otherwise it sizes and buffers, legalizes only the new and
+resized cells, and routes again only the nets whose pins changed or moved,
+as the kit-update ECO does; it fails on any net left without wire. The
+full second route of the reroute stage stays: in run r26 the first route
+left 224 slew and capacitance misses, whose repair changed 16,662 nets
+(738 buffers and 1,205 hold buffers), far beyond the 14 to 20 nets that
+incremental routing has served in this project.
+
 Results
 -------
 
@@ -399,10 +438,30 @@ Static IR drop, VDD                          1.43% (8.98 mV, at bank 3)
 Static IR drop, VSS                          0.94% (5.91 mV)
 ============================================ ==========================
 
-The measured drop on the routed block, with the workload's activity and the
-macro power of the limits, stays near the 1.3% that the denser grid gave on
-the placed database above, within the half of the budget that the block
-takes.
+Those r13 figures are over the whole workload run, 91% of which loads the
+weight tables. Since release 1.0.3 the power check and the static drop are
+judged on the decoding window alone (3,641 cycles of sustained decoding;
+Verification notes, section Latency and interval). The figures of record run r26
+(``runs/25-record-r26.rst``), frozen design, at SS:
+
+============================================ ==========================
+Figure                                       r26, decoding window
+============================================ ==========================
+SLVT share of instances                      2.37%
+Standard-cell power                          15.88 mW
+of which leakage                             2.10 mW
+of which clock                               5.09 mW
+Static IR drop, VDD                          1.114% (7.02 mV, at bank 5)
+Static IR drop, VSS                          1.329% (8.37 mV, at
+                                             ``delaybuf_4_clk``)
+============================================ ==========================
+
+The measured drop on the routed block, with the decoding window's activity
+and the macro power of the limits, stays near the 1.3% that the denser
+grid gave on the placed database above, within the half of the budget that
+the block takes, so the grid stands. The worst VSS drop is at a delay
+buffer of the ``clk`` tree (``delaybuf_4_clk``, at 196.3, 72.4 um) in the
+south leg, and the worst VDD drop at bank 5 on the east edge.
 
 Floorplan check
 ---------------

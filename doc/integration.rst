@@ -116,17 +116,18 @@ The insertion delay is the mean arrival of the rising edge at the register
 and macro clock pins, from the clock pin of the block, on the final database
 with extracted parasitics. The project's clock report gives it, with the
 earliest and latest arrival (``make eco-checks`` runs it on the ECO
-database). The figures are from the ECO database of run r20, the release
-run, where the two means are 1.7 ps apart at SS (``axi_clk`` the earlier)
-and 23.8 ps at FF, within the 30 ps that the block's clock check allows.
+database). The figures are from the ECO database of run r26, the record
+run of release 1.0.3, where ``axi_clk`` arrives 21.9 ps after ``clk`` at SS
+and 6.6 ps after it at FF, within the 30 ps that the block's clock check
+allows.
 
 =========== ====== ===========================
 Clock       Corner Mean insertion delay (ps)
 =========== ====== ===========================
-``clk``     SS     492.4
-``clk``     FF     275.7
-``axi_clk`` SS     490.7
-``axi_clk`` FF     299.6
+``clk``     SS     450.1
+``clk``     FF     270.0
+``axi_clk`` SS     472.0
+``axi_clk`` FF     276.6
 =========== ====== ===========================
 
 Resets
@@ -208,15 +209,18 @@ same 3%. The drops of the block and of the chip grid add, and the chip grid
 may use only what the block leaves, which is 3% less the block's measured
 drop. The block's grid is sized for half of the limit. The measured drop
 below is from the ECO design's sign-off run, at SS with the activity of the
-workload run, the macro power used for IR analysis (next section), and the
-grid fed from the M9 pins.
+decoding window of the workload run (3,641 cycles of sustained decoding,
+with the table load before it left out), the macro power used for IR
+analysis (next section), and the grid fed from the M9 pins. The second
+column is release 1.0.2's figure over the whole workload run, 91% of which
+loads the weight tables, and is kept only for comparison.
 
-====== ================================
-Supply Measured drop in the block (%)
-====== ================================
-VDD    1.11 (r20)
-VSS    1.25 (r20)
-====== ================================
+====== ========================= ==================================
+Supply Decoding window, r26 (%)  Whole workload run, r20 to r24 (%)
+====== ========================= ==================================
+VDD    1.11 (7.02 mV)            1.11
+VSS    1.34 (8.45 mV)            1.25
+====== ========================= ==================================
 
 SRAM power
 ~~~~~~~~~~
@@ -224,12 +228,16 @@ SRAM power
 The chip budgets the macro power of the specification, 5 mW for each bank
 and 8 mW for the queue, 48 mW for the nine. The IR analysis of the block
 uses the same figures. The sign-off power check adds them to the power that
-the kit's macro views give on the workload, so its block total counts the
-macros twice. Without the views' share, the block takes the specification's
-48 mW and about 8.1 mW of standard cells, or about 56 mW at SS.
+the kit's macro views give on the decoding window, so its block total
+counts the macros twice. Without the views' share, the block takes the
+specification's 48 mW and 15.9 mW of standard cells on the decoding
+window, or 63.9 mW at SS (run r26; ``doc/sram_power.rst``). This is the
+figure that the chip budgets. Over the whole workload run, which is mostly
+table loading, release 1.0.2 gave 8.1 mW of standard cells and 56.1 mW in
+all.
 
 The SRAM power table (``doc/sram_power.rst``) gives every part of each macro
-on the workload run: its reads and writes per cycle, the clock, enable and
+on the decoding window of the workload run: its reads and writes per cycle, the clock, enable and
 leakage parts that the power check counts, the address and data part that
 it leaves out, and the bound of one access in every cycle. ``make
 sram-power-table`` generates it from the power check's own report. The
@@ -237,17 +245,19 @@ views are typical-only (``tt_1.0_25.0``, 0.7 V, 25 C), so timing through the
 macros carries a 10% derate and every figure that rests on the views is an
 estimate.
 
-A bank and the queue read alike on the workload, 2.82 mW each, because the
+A bank and the queue read alike on the decoding window, 2.82 to 2.84 mW
+each (run r26), because the
 two kit views carry the same power values and the clock dominates them. Each
 view has 1.345 pJ on each edge of the clock pin with no condition on
 ``ce_in``, 0.013 pJ for each transition of every other input and 128.9 uW
 of leakage. The clock pin of every macro toggles in every cycle, accessed or
 not, so each macro takes 2.690 mW of clock power, and the leakage brings it
-to 2.82 mW. The banks are enabled in about 3% of cycles and the queue in
-about 2%, so the input part is small. The power check counts the internal
-power of the scalar pins ``ce_in`` and ``we_in`` (about 0.5 uW a macro) and
+to 2.82 mW. On the decoding window each bank is read in 31 to 32% of
+cycles and the queue is read and written in 11% each, so the input part is
+small. The power check counts the internal power of the scalar pins
+``ce_in`` and ``we_in`` (2.2 to 2.4 uW a bank, 5.2 uW on the queue) and
 leaves out the tables of the ``addr_in`` and ``wd_in`` buses, which would
-add about 12 uW a bank and 8 uW on the queue. The table's generator fails
+add about 19 to 20 uW a bank and 93 uW on the queue. The table's generator fails
 when the check's macro power is no longer the clock part, the enable part
 and the leakage.
 
@@ -274,23 +284,26 @@ with the frozen database, and ``make check-banned`` counts banned instances.
 The netlist, SPEF and timing model differ, and the chip must use the ECO's
 views together.
 
-Each figure below is from run r24, the release run of release 1.0.2, from
+Each figure below is from run r26, the record run of release 1.0.3, from
 the design's own sign-off run, the ECO's under the updated extraction
-rules, and equals run r20's. Both designs give SIGNOFF PASS in r24 (README,
-Status).
+rules. Both designs give SIGNOFF PASS in r26 (README, Status).
 
 =========================================== ================ ================
 Figure                                      Frozen design    ECO design
 =========================================== ================ ================
 Wire capacitance of M2 to M4                As in the kit    10% above the kit
-Banned instances                            1                0
-Instances swapped, added or resized         none             34, 0, 0
+Banned instances                            2                0
+Instances replaced, Vt swapped, added       none             2, 12, 0
 Nets routed again                           none             0
-Setup WNS at SS (func)                      +13.2 ps         +6.0 ps
-Hold WNS at FF (func)                       +6.7 ps          +8.5 ps
-SLVT share of instances                     2.21%            2.24%
-Block power at SS on the workload run       81.51 mW         81.57 mW
+Setup WNS at SS (func)                      +13.0 ps         +8.2 ps
+Hold WNS at FF (func)                       +6.9 ps          +6.2 ps
+SLVT share of instances                     2.37%            2.38%
+Block power at SS, decoding window          89.37 mW         89.56 mW
 =========================================== ================ ================
+
+The power figures are the sign-off check's, which count the macros twice
+(section SRAM power); the chip budgets 63.9 mW for the frozen design's
+decoding window.
 
 Views
 -----
@@ -352,10 +365,12 @@ the specification's driver (``BUFx2_ASAP7_75t_R``) produces at that pin in
 flat timing of the routed database, rise and fall, early and late. These
 slews are measured in a session of their own, since neither
 ``set_input_transition`` nor ``set_drive`` takes a driving cell off again,
-and are written beside the model (``*.slews``). At SS they are 7 to 13 ps
-on most data inputs, 24 ps on ``corr_ready``, 14 ps on ``axi_clk`` and
-163 ps on ``clk``, whose port net runs from the die edge to the root
-buffer. The model's setup and hold constraints are scalars, so they hold at
+and are written beside the model (``*.slews``). At SS (run r26) they are
+8 to 13 ps on most data inputs, 25 ps on ``corr_ready``, 16 ps on
+``axi_clk`` and 17 ps on ``clk``, whose pin drives only the clock input
+buffer beside it (section The clock pin and the chip's clock driver).
+Until release 1.0.2 the ``clk`` pin drove 110 um of port net to the root
+buffer and took 163 ps. The model's setup and hold constraints are scalars, so they hold at
 these slews only: a chip driver that gives a pin a slower edge adds the
 extra delay of the first cell behind it, about 0.3 ps per ps of slew.
 
@@ -384,9 +399,9 @@ hold from the model.
 
 Beside each model, a file gives, for each clock, the register that the port
 budgets count from and its nominal early and late latency after the clock
-pin. At SS these are 389.3 ps and 403.9 ps for ``clk`` and 447.9 ps and
-459.5 ps for ``axi_clk``, timed from the slews of the slews file at the
-clock pins. The chip places the budgets of the Campion-MWPM
+pin. At SS (run r26) these are 402.9 ps and 419.3 ps for ``clk`` and
+429.3 ps and 441.0 ps for ``axi_clk``, timed from the slews of the slews
+file at the clock pins. The chip places the budgets of the Campion-MWPM
 specification from its own clock at the block's pin plus these latencies.
 
 Output load
@@ -428,19 +443,19 @@ uncertainty, and its derates to its own cells and wires as usual.
 Hold constraints and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slow model gives ``prob_data[0]`` a hold constraint of 294 ps after
-``clk`` at the pin (293 ps for a falling input), of which 52 ps is the
-block's OCV. The input must therefore hold its value for 294 ps after the
+The slow model of run r26 gives ``prob_data[0]`` a hold constraint of
+305 ps after ``clk`` at the pin (304 ps for a falling input), of which
+48 ps is the block's OCV. The input must therefore hold its value for 305 ps after the
 clock edge reaches the block's ``clk`` pin. This is met by the block's own
 clock insertion delay. The chip builds its tree to the block's registers,
 with the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs as the
 latency behind the pin, so the edge reaches the block's pin about one
 insertion delay before it reaches the chip's own registers. A chip register
 that launches ``prob_data[0]`` is clocked near the block's mean arrival, so
-its data reaches the pin about 389 ps (the early latency at SS) after the
-edge at the pin, before any wire or cell delay. This is about 95 ps past
+its data reaches the pin about 403 ps (the early latency at SS) after the
+edge at the pin, before any wire or cell delay. This is about 98 ps past
 the hold constraint, and the model check gives ``prob_data[0]`` the same
-hold slack as flat timing within 2.1 ps. A chip that clocks the block's pin
+hold slack as flat timing within 1.7 ps (run r26). A chip that clocks the block's pin
 late, for example by balancing the pin itself against its own registers and
 ignoring the clock-tree-path arcs, would see every hold constraint of this
 size as a real miss.
@@ -448,42 +463,42 @@ size as a real miss.
 The clock pin and the chip's clock driver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``clk`` pin of this release carries the routed net from the die edge
-to the root buffer of the tree, 110 um and 19.95 fF, which the model gives
-as the pin's lumped capacitance. The model's clock arcs (clock-to-output,
-setup and hold, clock-tree paths) are timed at the one slew that the
-specification's BUFx2 gives at the pin (section Timing models); their
-tables are not indexed by the slew at the clock pin. Both hold only for
-that driver. ``make clock-driver-report`` times four ``clk``-launched
-outputs (``corr_data[0]``, ``corr_valid``, ``ovf_valid``, ``prob_ready``)
-with a BUFx2, BUFx4 and BUFx12 on ``clk``, from the model in a
-one-instance wrapper and from flat timing of the routed database and SPEF,
-both nominal, with the 5 fF output load. On the frozen design of release
-1.0.2 (run r24), the model's arrival is later than flat timing's by:
+The ``clk`` pin drives one cell, a ``BUFx12_ASAP7_75t_L`` placed 3 um
+north of the pin (``clk_input_buffer``; Floorplan and power grid, section
+Clock input buffer), which drives the root buffer of the tree. The chip's
+clock driver therefore sees the buffer's input and a few um of wire,
+1.49 fF, which the model gives as the pin's capacitance. Until release
+1.0.2 the pin carried the routed net from the die edge to the root buffer,
+110 um and 19.95 fF, whose delay a Liberty pin's lumped capacitance cannot
+carry.
+
+The model's clock arcs (clock-to-output, setup and hold, clock-tree paths)
+are timed at the one slew that the specification's BUFx2 gives at the pin
+(section Timing models); their tables are not indexed by the slew at the
+clock pin. ``make clock-driver-report`` times four ``clk``-launched outputs
+(``corr_data[0]``, ``corr_valid``, ``ovf_valid``, ``prob_ready``) with a
+BUFx2, BUFx4 and BUFx12 on ``clk``, from the model in a one-instance
+wrapper and from flat timing of the routed database and SPEF, both
+nominal, with the 5 fF output load. On the frozen design of run r26, the
+model's arrival is later than flat timing's by:
 
 =============== =============== ===============
 Driver on clk   SS              FF
 =============== =============== ===============
-BUFx2           7.0 to 8.2 ps   6.8 to 8.3 ps
-BUFx4           16.1 to 17.4 ps 7.8 to 9.9 ps
-BUFx12          21.7 to 24.3 ps 7.7 to 9.8 ps
+BUFx2           0.09 to 0.26 ps 0.10 to 0.16 ps
+BUFx4           0.37 to 0.53 ps 0.16 to 0.22 ps
+BUFx12          1.34 to 1.52 ps 0.51 to 0.57 ps
 =============== =============== ===============
 
-A chip that drives ``clk`` with anything but the BUFx2 of the
-specification, such as the last buffer of its own tree, therefore sees the
-block's outputs up to these figures later than they come, which makes its
-hold checks on them optimistic by that much, and sees the block's input
-registers clocked as much later, which makes its setup checks on the
-block's inputs optimistic. The chip must keep these figures as margin on
-the block's ports, or time the ports from the netlist and SPEF views.
-
-The flow can place a buffer beside the ``clk`` pin, ahead of the root
-(``CLK_INPUT_BUFFER``), which is off in this release. In run r25, with a
-``BUFx12_ASAP7_75t_L`` there, the pin's capacitance fell to 1.49 fF, the
-same report gave 0.1 to 1.5 ps at SS and 0.1 to 0.6 ps at FF for all three
-drivers, and the model check passed on every port (section Status). It is
-not in this release because r25's frozen design missed sign-off by
-0.295 ps of hold at FF and one pin of slew.
+A chip that drives ``clk`` with another buffer than the specification's
+BUFx2, such as the last buffer of its own tree, sees the block's outputs
+up to these figures later than they come (its hold checks on them are
+optimistic by that much) and the block's input registers clocked as much
+later (its setup checks on the block's inputs are optimistic by that
+much). The figures are within the model check's tolerance, and the chip
+may keep them as margin on the block's ports. On release 1.0.2's
+databases, without the buffer, the same report gave 7.0 to 24.3 ps at SS
+and 6.8 to 9.9 ps at FF.
 
 Resets
 ~~~~~~
@@ -534,10 +549,12 @@ difference left for a port has these sources:
   the pin, bounds this: up to 3.5 ps at SS and 2.5 ps at TT and FF.
 * The clock pins. The chip's driver delay into the model's lumped pin
   capacitance, and the ramp at the pin carried through the clock port net,
-  differ from flat timing's driver through the routed net (Status,
-  below). Both registers of a check that shares its clock with its budget
-  see the same difference, and only the difference between their first
-  branches remains, about 1 ps.
+  differ from flat timing's driver through the routed net. With the clock
+  input buffer the ``clk`` port net is a few um long and the difference is
+  under 1.5 ps at SS (section The clock pin and the chip's clock driver).
+  Both registers of a check that shares its clock with its budget see the
+  same difference, and only the difference between their first branches
+  remains, about 1 ps.
 * Rounding of each figure to 0.01 ps, twice.
 
 The tolerance is the sum, rounded up: 6 ps at SS and 4 ps at TT and FF.
@@ -545,44 +562,22 @@ The tolerance is the sum, rounded up: 6 ps at SS and 4 ps at TT and FF.
 Status
 ~~~~~~
 
-The model check fails on two ports and passes on every other port of both
-designs at all three corners. Release 1.0.1 (run r22) shipped models timed
-at an ideal input edge and with the SDC's output load counted twice, which
-failed with 296 to 364 findings a corner. The output load was taken out after
-that release (section Output load), and the models are now timed at the
-driver's slews (section Timing models). Run on the databases of record run
-r23, which are r22's, and again in release run r24, the largest difference
-on a port that shares its clock with its budget is 3.3 ps at SS, against
-the tolerance of 6 ps.
+In run r26 the model check passes on every port of both designs at SS, TT
+and FF. The largest difference on any port is 2.58 ps at SS, 1.89 ps at TT and 1.23 ps at FF on the frozen design, and 3.00, 1.89 and 1.22 ps on the ECO design, all in the ``corr`` group, against
+tolerances of 6 ps at SS and 4 ps at TT and FF, and the failing case (one
+arc moved by 50 ps) fails on the moved arc alone.
 
-The two ports that fail, at every corner and on both designs, are
-``scan_in[15]`` and ``scan_out[15]``. They belong to the scan chain of the
-``axi_clk`` registers, but the functional SDC gives them budgets on
-``clk``, so the clock-pin difference does not cancel on them. At SS the
-model gives ``scan_in[15]`` 5.9 to 6.1 ps less setup slack and 8.6 to 8.9 ps more
-hold slack than flat timing, and ``scan_out[15]`` 6.3 to 6.5 ps more; at TT
-and FF the figures are 6.5 to 9.5 ps. A probe of the frozen design at SS
-splits the difference on ``clk``. In the wrapper, the BUFx2 driver reaches
-the pin in 66.0 ps into the lumped 19.95 fF pin capacitance, and the model
-carries the ramp from the pin to the root buffer in another 14.5 ps, 80.5 ps
-in all; the root buffer then sees a 209 ps edge. Nominal flat timing gives
-the driver 76.9 ps through the routed port net to the same point, and the
-root buffer a 171 ps edge. The edge of ``clk`` therefore reaches the
-block's registers about 6.6 ps later in the wrapper than in flat timing,
-and ``axi_clk``, whose port net is short (1.14 fF), about as in flat
-timing. A Liberty model gives its pin only a lumped capacitance, so it
-cannot carry the delay of a driver into the resistive net behind the pin,
-and a difference of this kind stays with any driver that the chip puts on
-``clk``. These two ports carry no data in functional mode, where
-``scan_en`` is held low. The chip must time ``scan_in[15]`` and
-``scan_out[15]`` from the netlist and SPEF views. The four findings (two
-ports, two designs) are listed as open items of the project's own in the
-sign-off pending list.
-
-With a buffer beside the ``clk`` pin (section The clock pin and the chip's
-clock driver), the pin's net is a few um long and its lumped capacitance
-equals the routed net's. In run r25 the model check of both designs then
-passed at SS, TT and FF on every port, ``scan_in[15]`` and ``scan_out[15]``
-included, with a largest difference of 2.98 ps at SS, 1.89 ps at TT and
-1.23 ps at FF.
-
+Release 1.0.2 (run r24) failed on two ports, ``scan_in[15]`` and
+``scan_out[15]``, at every corner on both designs, by 5.9 to 9.5 ps. They
+belong to the scan chain of the ``axi_clk`` registers but are budgeted on
+``clk``, so the clock-pin difference did not cancel on them. Then the
+``clk`` pin carried 110 um of port net (19.95 fF): in the wrapper the BUFx2
+driver reached the pin in 66.0 ps into the lumped pin capacitance and the
+model carried the ramp on to the root buffer in another 14.5 ps, where
+nominal flat timing gave the driver 76.9 ps through the routed net, so the
+edge of ``clk`` reached the registers about 6.6 ps later in the wrapper.
+The clock input buffer of release 1.0.3 shortens that net to a few um and
+removes the cause. Release 1.0.1 (run r22) shipped models timed at an
+ideal input edge and with the SDC's output load counted twice, which
+failed with 296 to 364 findings a corner; both were corrected in release
+1.0.2 (sections Output load and Timing models).

@@ -184,8 +184,8 @@ $(PNR_DIR)/9_drt.odb: $(BUILD)/stamps/drt
 # The last misses are repaired on the extracted timing of the routed
 # database, and the block is then routed again from fresh guides
 # (flow/reroute.tcl says why not only the changed nets). The full second
-# route stays: in r25 the first route left 224 slew and capacitance misses,
-# and their repair changed 16,452 nets (738 buffers, 1,205 hold buffers),
+# route stays: in r26 the first route left 224 slew and capacitance misses,
+# and their repair changed 16,662 nets (738 buffers, 1,205 hold buffers),
 # against the 14 to 20 nets on which incremental routing has been run.
 $(eval $(call content_stamp,reroute,$(PNR_DIR)/9_drt.odb flow/reroute.tcl flow/layer_adjustments.tcl $(ROUTE_SETUP),\
   $(ROUTE_COMMON) $(GRT_ADJUSTMENT_M2) $(GRT_ADJUSTMENT_M3) $(GRT_ADJUSTMENT) $(GRT_ITERATIONS) $(DRT_END_ITERATION) \

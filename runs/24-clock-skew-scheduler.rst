@@ -91,8 +91,9 @@ The change costs ``pending[44]`` about 19 ps of hold and gives
 Not done
 --------
 
-The change is not in release 1.0.3. The cause was found after the record
-run of that release (r26) had started from commit e93833e, and it sits in
-the tree stage, so every later stage must be built and routed again. No run
+The change is not in release 1.0.3. The cause was found once the flow of
+that release was fixed for its record run (r26, from commit e11649d), and
+it sits in the tree stage, so every later stage must be built and routed
+again. No run
 at placement or global route has judged it yet. It is the next candidate
 for the clock tree.

@@ -231,3 +231,11 @@ Two records are probes on r24's databases in scratch folders, not runs of
 the flow: the power and static IR items with the decoding window
 (``23-power-window-r24.rst``) and the clock-tree reading of the scheduler's
 worst paths (``24-clock-skew-scheduler.rst``).
+
+r26 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r26`` from a fresh
+clone of commit e11649d on a newly set-up machine, the record run of
+release 1.0.3: the clock input buffer on, the last repair stage on the
+routed database, and power and static IR on the decoding window. Both
+sign-off runs give SIGNOFF PASS, every project check passes on both
+designs, the model check on every port at SS, TT and FF included, and the
+run renewed ``runs/signoff.csv`` (``runs/25-record-r26.rst``).

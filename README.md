@@ -12,68 +12,51 @@ closed flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) on an L-shaped outline of
 
 <img src="doc/layout.png" alt="Routed block" width="360">
 
-The routed and filled frozen design of run r20 (release 1.0), whose final
-database runs r21 to r24 rebuilt byte for byte: weight
-banks in mirrored pairs on the north and east outer edges, the queue in the
-west leg, the M8 and M9 straps, and the notch (shaded) left to the greedy
-decoder. `doc/layout.png` (`make layout-picture-final`) and
-`doc/congestion.png` (routed track usage per gcell, `make congestion-map`:
-89 gcells outside the macros at 100%, none over) are generated from the
-final database of r20.
+The routed and filled frozen design of run r26, the record run of release
+1.0.3: weight banks in mirrored pairs on the north and east outer edges,
+the queue in the west leg, the M8 and M9 straps, and the notch (shaded)
+left to the greedy decoder. `doc/layout.png` (`make layout-picture-final`)
+and `doc/congestion.png` (routed track usage per gcell, `make
+congestion-map`: 84 gcells outside the macros at 100%, none over) are
+generated from the final database of r26; the layout picture is byte for
+byte the one that release 1.0's database gave, since it draws macros,
+straps and the outline.
 
 ## Status
 
-**Release 1.0.2 is commit 116bf1c.** Run r24 is `make signoff
-SIGNOFF_ARGS=--release SIGNOFF_RUN=r24` in a fresh clone of that commit
-with an empty build folder and the locked limits beside the clone,
-3 h 02 min (`runs/21-release-r24.rst`). Under the release bars, which
-compare the figures with the record in `runs/signoff.csv`, both designs
-give SIGNOFF PASS. Release 1.0.2 changes only the Liberty models and the
-files beside them: r24's final databases and GDS of both designs have the
-hashes of release 1.0.1's (run r22) and of record run r23 (`make signoff
-SIGNOFF_ARGS=--record` from a fresh clone of commit d831983 on a newly
-set-up machine, 3 h 03 min, `runs/20-record-r23.rst`, which left
-`runs/signoff.csv` unchanged). The figures below are r24's, which equal
-r22's, r21's and r20's.
+**Release 1.0.3 is built by run r27**, `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_RUN=r27` from a fresh clone of its release
+commit; its record is added when the run ends, and until then release
+1.0.3 is a candidate. Release 1.0.2 is commit 116bf1c (run r24). The
+figures below are from record run r26, `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_RUN=r26` from a fresh clone of commit e11649d on a newly set-up
+machine with an empty build folder and the locked limits beside the clone,
+3 h 44 min (`runs/25-record-r26.rst`). Its commit builds release 1.0.3's
+databases; later commits change documents, records and comments only.
+r26 renewed `runs/signoff.csv`, against which the release bars compare.
 
 | Version | Commit | Run | What changed |
 | --- | --- | --- | --- |
 | 1.0 | 512d5c9 | r20 | First release: both designs sign off under the release bars |
 | 1.0.1 | 0bd6de2 | r22 | One commit builds one database: mirroring in a process of its own, GDS without dates and with the L on BOUNDARY; the abstract is the L; timing models carry the block's OCV and are checked against flat timing; SRAM power table by part |
 | 1.0.2 | 116bf1c | r24 | Liberty models: the SDC's output load no longer counted twice in the clock-to-output tables, and every arc timed at the slews that the specification's driver gives at each pin; the model check passes on every port but `scan_in[15]` and `scan_out[15]`. The databases and GDS are 1.0.1's |
+| 1.0.3 | the release commit of r27 | r27 (record r26) | A buffer beside the `clk` pin, and a last repair stage on the routed database; the model check passes on every port of both designs at three corners; power and static IR judged on the decoding window of the workload run; worst-path table labels skew-limited paths by their skew |
 
-Release 1.0 stays buildable from commit 512d5c9. Its clock-tree repair
-stage can take either branch of the mirroring tie described below, so two
-builds of that commit can differ.
+Releases 1.0.1 and 1.0.2 stay buildable from their commits, whose flow
+builds their own databases. Release 1.0 stays buildable from commit
+512d5c9, but its clock-tree repair stage can take either branch of the
+mirroring tie described below, so two builds of that commit can differ.
 
-In r24:
+In r26:
 
-- Frozen design: `SIGNOFF PASS campion_mwpm: 29 passed; not applicable:
-  frozen, antenna, rebuilt, levels, faults`, with the lock and the record
-  compared.
-- ECO design: `SIGNOFF PASS campion_mwpm_eco: 30 passed; not applicable:
-  antenna, rebuilt, levels, faults`.
-- Every project check passes on both designs except the model check
-  (Open, below), which fails on `scan_in[15]` and `scan_out[15]` alone, so
-  `make signoff` ended with an error from that check alone.
-- Release 1.0.2's `signoff/pending` was empty, since `signoff` refuses a
-  row `campion_mwpm:model_check` (`SIGNOFF ERROR: ... must name one check
-  of this configuration`). The model check is the project's own, and a row
-  whose name is not a configuration's is the project's own too: the
-  current commit lists the check's four open items (two ports, two
-  designs) under `model-check:campion_mwpm*:...`. A `signoff run
-  signoff/campion_mwpm.toml --release` on r24's build with two such rows
-  gave SIGNOFF PASS (29 passed), so the release bars accept them.
-
-After the release, the current commit adds a clock driver report and a
-flow option for a buffer beside the `clk` pin (`CLK_INPUT_BUFFER` in
-`flow/route.mk`), off by default. Off, the clock-tree stage rebuilt r24's
-`7_1_tree.odb` byte for byte from r24's placement, so the flow builds
-release 1.0.2's databases and every figure below stands. Run r25, a
-`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 06ac6b1,
-where the buffer was on, is recorded in `runs/22-clock-input-buffer-r25.rst`:
-the model check passed on every port, but the frozen design missed
-sign-off (Open, below).
+- Frozen design: `SIGNOFF PASS campion_mwpm: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record`, with the lock
+  compared (the record item does not apply in a record run).
+- ECO design: `SIGNOFF PASS campion_mwpm_eco: 29 passed; not applicable:
+  antenna, rebuilt, levels, faults, record`.
+- Every project check passes on both designs, the model check on every
+  port at SS, TT and FF included, and `make signoff` ended without an
+  error. `signoff/pending` is empty.
 
 Not applicable, with sign-off's reasons: `antenna`, since the kit has no
 antenna rules; `rebuilt` and `faults`, since none is listed; `levels`,
@@ -82,22 +65,58 @@ own configuration, which freezes nothing.
 
 Closed:
 
+- The Liberty models' clock pin. A `BUFx12_ASAP7_75t_L` 3 um north of the
+  `clk` pin (`clk_input_buffer`, `CLK_INPUT_BUFFER` in `flow/route.mk`)
+  drives what was 110 um of port net between the pin and the tree's root,
+  so the pin takes 1.49 fF in place of 19.95 fF. In r26 the model check
+  passes on every port of both designs at SS, TT and FF, `scan_in[15]` and
+  `scan_out[15]` included (largest difference 2.58 ps at SS, 1.89 ps at TT
+  and 1.23 ps at FF on the frozen design; 3.00, 1.89 and 1.22 ps on the
+  ECO design), and `make clock-driver-report` puts the model's
+  clk-to-output within 0.09 to 1.52 ps of flat timing at SS and 0.10 to
+  0.57 ps at FF for a BUFx2, BUFx4 or BUFx12 on `clk` (release 1.0.2: up
+  to 24.3 ps at SS). The integration notes (section Timing models) give
+  what the chip drives.
+- The last repair stage (`make repair`, `flow/last_repair.tcl`). It
+  extracts the swapped routed database, times it at SS and FF as sign-off
+  does, repairs setup, hold, slew and capacitance by sizing and buffering,
+  legalizes only new and resized cells and routes again only the nets
+  that changed, and fails on any net left without wire. In r26 it mended
+  the two misses that r25's flow had left (hold -0.34 ps at FF into the
+  scan input of `u_gather.u_crossbar.stage_offset[2][0]`, and 0.3276 ns of
+  slew on `_124931_/A`) with 7 buffers and one
+  resize, 14 nets routed again, no router violation. The full second
+  route of the reroute stage stays, since the first route leaves 224 slew
+  and capacitance misses whose repair changes 16,662 nets (Floorplan and
+  power grid, section Stages).
+- Power and static IR on the decoding window. The workload run prints the
+  window of sustained decoding (3,641 cycles, from the acceptance of the
+  first problem of the sustained set to its last correction; the table
+  load lies before it), and sign-off's power check reads its activity from
+  that window alone. In r26: standard cells 15.88 mW at SS (8.12 mW over
+  the whole run in release 1.0.2), banks read 0.31 to 0.32 times a cycle
+  (0.028), static drop 1.114% on VDD and 1.329% on VSS (1.11% and 1.25%),
+  so the grid stands. The first half of the window gives 15.945 mW,
+  +0.41% (`make power-half-window`). The chip budgets the specification's
+  48 mW for the nine macros plus 15.9 mW of standard cells, 63.9 mW at SS
+  (Integration notes, section SRAM power).
+- Clock skew on the worst paths. `make worst-paths` labels a path by its
+  skew where the skew costs more than the path's slack (22 rows of r24's
+  table). The worst setup path, `u_scheduler.pending[7]` to `pending[44]`
+  in r26 (+13.0 ps), has -78.6 ps of skew. The clock tree report shows an
+  imbalance, not chosen skew (`runs/24-clock-skew-scheduler.rst`):
+  `pending[44]` sits alone on a branch buffer with no leaf, 64 ps earlier
+  than its neighbours (Open, below).
 - Reproducibility. `optimize_mirroring` breaks ties between nets of equal
   half-perimeter in the order of a hash table keyed by the nets' addresses,
   and in the process that had placed and repaired the design those
-  addresses followed the repair threads. Runs r18 and r19 mirrored two
-  abutting clock delay buffers of one input in opposite ways. Mirroring now
-  runs in a process that has only read the database, after detailed
-  placement and after clock-tree repair (`flow/mirror.tcl`). `make
-  repeat-cts` on r21's tree ran the clock-tree repair stage twice more,
-  each in processes of its own, and both wrote r21's `7_cts.odb` byte for
-  byte. r21's placed, clock-tree, global-route and first routed databases
-  are byte-identical to r18's, and its final frozen figures are r20's. The
-  GDS is now written with zero library dates, since KLayout otherwise
-  writes the time of the stream into its header. `scripts/compare_builds.sh`
-  finds the final databases and GDS of both designs byte-identical between
-  r21 and r22, and fails on r18 against r19. Record run r23, on a newly
-  set-up machine, wrote r22's four files byte for byte again.
+  addresses followed the repair threads. Mirroring runs in a process that
+  has only read the database, after detailed placement and after
+  clock-tree repair (`flow/mirror.tcl`), and the GDS is written with zero
+  library dates. `scripts/compare_builds.sh` found the final databases and
+  GDS of both designs byte-identical between r21, r22, r23 and r24, and
+  fails on r18 against r19. r26, on another newly set-up machine, repeated
+  r25's stage figures up to the Vt swaps.
 - The LEF abstract is the L. Its obstructions cover the die less the notch
   on M1 to M9, the pad layer and the six Vt layers, and no obstruction or
   pin lies in the notch. `make check-abstract` passes on both designs'
@@ -105,112 +124,80 @@ Closed:
   release 1.0's flow writes from the same database (`make
   check-abstract-square`) and on ten hand-written cases in CI. The GDS
   carries the L on the kit's BOUNDARY layer.
-- The SRAM power table (`doc/sram_power.rst`) is generated from the power
-  check's report, with each macro's clock, enable, address and data, and
-  leakage parts and its reads and writes per cycle. A bank and the queue
-  read alike because the two kit views carry the same power values and the
-  clock part dominates; the power check counts no internal power on the
-  address and data buses. The chip budgets the specification's 48 mW for
-  the nine macros (Integration notes, section SRAM power).
+- The SRAM power table (`doc/sram_power.rst`, from r26) is generated from
+  the power check's report, with each macro's clock, enable, address and
+  data, and leakage parts and its reads and writes per cycle on the
+  decoding window. A bank and the queue draw alike because the two kit
+  views carry the same power values and the clock part dominates; the
+  power check counts no internal power on the address and data buses.
 - The port register, clock, electrical and hold items closed in release
-  1.0 stay closed (r24's figures equal r20's).
+  1.0 stay closed with r26's figures (Targets).
 - CI passes on a fresh clone with an empty HOME: 725 s at commit 0bd6de2,
-  921 s for the landing of commit 8b0b4df, and about 870 s for commit
-  06ac6b1 on the build machine.
+  921 s for the landing of commit 8b0b4df, and about 15 minutes for commit
+  e11649d on the build machine, beside r26's synthesis and placement.
 
 Open:
 
-- The Liberty model check (`make check-models`) fails on two ports,
-  `scan_in[15]` and `scan_out[15]`, at all three corners on both designs,
-  and passes on every other port. Four changes brought it there: the
-  models are written without clock uncertainty; they carry the block's OCV
-  port by port, since `write_timing_model` leaves the derates out of every
-  arc; each clock-to-output table is moved down by the SDC's 5 fF output
-  load, which the model writer had left in each output net's reduced
-  parasitics so that the chip counted it twice (`flow/model_anchor.py`);
-  and every input and clock pin is given the slew that the
-  specification's BUFx2 driver produces there in flat timing, since the
-  models' setup and hold constraints are scalars and had been timed at an
-  ideal edge (`*.slews` beside each model). Run on copies of r23's final
-  databases (which are r22's and r24's), the check finds at most 3.3 ps of difference on any other
-  port at SS (tolerance 6 ps).
-  The two ports belong to the `axi_clk` scan chain but are budgeted on
-  `clk`, so the difference that the `clk` pin's lumped capacitance makes
-  does not cancel on them: the model gives 5.9 to 9.5 ps more or less
-  slack than flat timing. A Liberty pin carries only a lumped
-  capacitance, so the driver's delay into the routed port net behind it
-  cannot be modelled; the integration notes (section Timing models) give
-  the split and tell the chip to time these two ports from the netlist and
-  SPEF views. The failing case (one arc moved by 50 ps) fails as it must.
-  The four findings (two ports, two designs) stand in `signoff/pending`
-  with their figures from r24, and the buffer beside the `clk` pin
-  removes them (below).
-- The Liberty models' clock arcs follow one slew at the `clk` pin, the
-  one that the specification's BUFx2 gives there, and the pin carries the
-  19.95 fF of routed port net behind it as a lumped capacitance. `make
-  clock-driver-report` times four `clk`-launched outputs from the model
-  and from flat timing of the database with a BUFx2, BUFx4 and BUFx12 on
-  `clk`, nominal. On release 1.0.2's databases (r24) the model's
-  clock-to-output is 7.0 to 8.2 ps later than flat timing with the BUFx2,
-  and up to 24.3 ps later at SS (BUFx12) and 9.9 ps at FF (BUFx4). A chip that
-  drives `clk` with its own clock buffer therefore reads block outputs up to
-  that much late (optimistic hold at the chip) and block inputs captured
-  as late (optimistic setup). The integration notes (section Timing
-  models) tell the chip to keep that margin or to time the ports from the
-  netlist and SPEF views.
-- The buffer beside the `clk` pin removes both model faults above. In r25
-  the pin took 1.49 fF, the model check passed on every port of both
-  designs at SS, TT and FF (largest difference 2.98 ps), and the
-  model's clock-to-output lay within 0.1 to 1.5 ps of flat timing for all
-  three drivers at SS and FF. But the reroute stage, which routes the
-  whole block again, left the frozen design's sign-off with two misses:
-  hold at FF -0.295 ps on one endpoint (`scan_in[9]` to a scan input of
-  `u_gather.u_crossbar.stage_offset[2][0]`) and one pin at 0.3276 ns of
-  slew against 0.32 ns at SS (`_124931_/A`, at the end of a 158 um net
-  from an OA21x2 SLVT, the largest OA21). Neither can be mended by the
-  post-route Vt swaps, which change no wire. The ECO design, built from
-  that database, inherited both and mended them in its own repair with
-  incremental routing (9 buffers, 20 nets routed again), and gave SIGNOFF
-  PASS. The option stays off until the frozen flow has such a last repair
-  stage on its routed database.
+- The release run of release 1.0.3 (r27) has not run yet, so the
+  byte-for-byte comparison of its final databases and GDS with r26's
+  (`runs/25-record-r26.rst` lists r26's hashes) is still to be made.
+- The scheduler's clock imbalance. `u_gather.u_scheduler.pending[44]` is
+  alone on the branch buffer `clkbuf_5_11__f_clk_regs`, without a leaf
+  buffer, and its clock arrives about 64 ps before its neighbours', which
+  sets the block's worst setup path. An in-memory trial on r24's
+  clock-tree database with estimated wires, which moved it to the nearest
+  leaf and the far leaves to nearer branch buffers, raised the worst path
+  into it from +38.3 to +83.4 ps, with the design's worst setup at SS and
+  hold at FF unchanged (9.0 and 3.0 ps). It is the next candidate for the
+  clock-tree stage, and not in release 1.0.3, since no run at placement or
+  global route has yet shown the change safe.
+- The `axi_clk` balance. The tree stage adds `BUFx4_ASAP7_75t_L` buffers at
+  the `axi_clk` root until its mean arrival at SS is within half a step of
+  `clk`'s, with `AXI_BALANCE_STEP` = 16 ps, but each buffer moves it by
+  about 24 ps, so with the clock input buffer the loop stopped 13.3 ps
+  past `clk`. On the final databases `axi_clk` arrives 22.6 ps after `clk`
+  at SS (ECO 21.9 ps), within the project's 30 ps but up from 0.1 to
+  1.7 ps in releases 1.0 to 1.0.2. A smaller balance cell or a stop at
+  the smallest difference would bring it back.
 - The sign-off power total adds the specification's macro power to the
-  macro views' own, so its 81.5 mW counts the macros twice; the block with
-  the specification's macro power takes about 56 mW.
+  macro views' own, so its 89.37 mW counts the macros twice. The static
+  drop is therefore judged with the macros drawing more than the
+  specification's figures, which is on the safe side.
 
 ## Targets
 
-Figures are from run r24 (`make signoff SIGNOFF_ARGS=--release`, a fresh
-clone of commit 116bf1c), which equal r22's, r21's and r20's, from each design's own sign-off run, the ECO's
+Figures are from run r26 (`make signoff SIGNOFF_ARGS=--record`, a fresh
+clone of commit e11649d), from each design's own sign-off run, the ECO's
 under the updated extraction rules, and from the project's checks in the
 same run. Figures that rest on the SRAM macros' typical-only Liberty are
 estimates.
 
 | Target | Limit | Frozen design | ECO design | Source |
 | --- | --- | --- | --- | --- |
-| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +13.2 ps, TT +154.3 ps, FF +217.8 ps | setup SS +6.0 ps, TT +149.8 ps, FF +213.6 ps | r24 sign-off runs |
-| Hold | every corner | func SS +14.6 ps, TT +12.2 ps, FF +6.7 ps | func SS +14.8 ps, TT +12.6 ps, FF +8.5 ps | r24 sign-off runs |
-| Scan shift | 100 MHz | setup +4.45 ns at SS, hold +6.7 ps at FF; all 16 chains shift through the final netlist | setup +4.44 ns at SS, hold +8.5 ps at FF; all 16 chains shift | r24 sign-off runs, scan shift simulation |
-| Slew | 0.32 ns | 0 pins over (worst 0.299 ns at SS) | 0 pins over (worst 0.3196 ns at SS) | r24 sign-off runs |
-| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 25.9 ps; worst port register -26.8 ps at SS | 26.6 ps; -27.5 ps at SS | r24 sign-off runs, clock check |
-| Clock-pin slew | 60 ps at TT | 42.8 ps | 43.0 ps | r24 sign-off runs |
-| AXI clock | 500 MHz, divide-by-two of `clk`; trees within 30 ps | mean insertion 486.9 ps against 486.8 ps for `clk` at SS (0.1 ps), 24.5 ps apart at FF | 490.7 against 492.4 ps (-1.7 ps), 23.8 ps at FF | r24 clock checks |
-| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r24 sign-off runs (`goals`) |
-| Static IR drop | 3% | 1.25% (7.85 mV) | 1.25% (7.90 mV) | r24 sign-off runs |
-| Power | from the workload | 81.51 mW at SS | 81.57 mW | r24 sign-off runs |
-| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r24 sign-off runs (`bench`, `goals`) |
-| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r24 sign-off runs |
-| DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r24 sign-off runs |
-| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,207 placed | 103,207 placed | r24 sign-off runs |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r24 sign-off runs, CI |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r24 sign-off runs, CI |
-| Banned instances | none after the kit update | 1 (HB4xp67 SLVT) | 0 | r24, `make eco-checks` |
-| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r24, `make eco-checks` |
-| SLVT share | at most 28% of instances | 2.21% | 2.24% | r24, SLVT check |
-| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r24, floorplan check |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup SS +13.0 ps, TT +151.6 ps, FF +214.1 ps | setup SS +8.2 ps, TT +145.7 ps, FF +209.0 ps | r26 sign-off runs |
+| Hold | every corner | func SS +27.05 ps, TT +19.9 ps, FF +6.9 ps | func SS +26.3 ps, TT +19.2 ps, FF +6.2 ps | r26 sign-off runs |
+| Scan shift | 100 MHz | setup +4.44 ns at SS, hold +6.9 ps at FF; all 16 chains shift through the final netlist | setup +4.43 ns at SS, hold +6.2 ps at FF; all 16 chains shift | r26 sign-off runs, scan shift simulation |
+| Slew | 0.32 ns | 0 pins over (worst 0.3025 ns at SS) | 0 pins over (worst 0.3186 ns at SS) | r26 sign-off runs |
+| Port skew | 50 ps (sign-off), 30 ps (project clock check) | 25.0 ps; 0 of 823 port registers past 30 ps | 25.7 ps | r26 sign-off runs, clock check |
+| Clock-pin slew | 60 ps at TT | 40.2 ps | 40.7 ps | r26 sign-off runs |
+| AXI clock | 500 MHz, divide-by-two of `clk`; trees within 30 ps | mean insertion 467.8 ps against 445.3 ps for `clk` at SS (22.6 ps), 6.8 ps apart at FF | 472.0 against 450.1 ps (21.9 ps), 6.6 ps at FF | r26 clock checks |
+| Outline | 237.6 um square (56,450 to 56,460 um2) | 56,454 um2 | 56,454 um2 | r26 sign-off runs (`goals`) |
+| Static IR drop | 3% | VDD 1.114%, VSS 1.329% (8.37 mV), decoding window | VDD 1.114%, VSS 1.341% (8.45 mV) | r26 sign-off runs |
+| Power | from the workload | 89.37 mW at SS in the check on the decoding window (macros counted twice); 63.9 mW with the specification's macro power | 89.56 mW in the check | r26 sign-off runs, `doc/sram_power.rst` |
+| Power over the whole workload run, mostly table loading | for comparison only | 81.51 mW in the check (release 1.0.2, r24) | 81.57 mW | r24 sign-off runs |
+| Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r26 sign-off runs (`bench`, `goals`) |
+| Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r26 sign-off runs |
+| DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r26 sign-off runs |
+| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,210 placed | 103,210 placed | r26 sign-off runs |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r26 sign-off runs, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r26 sign-off runs, CI |
+| Banned instances | none after the kit update | 2 (HB4xp67 SLVT) | 0 | r26, `make eco-checks` |
+| Macros and pins | as frozen | frozen | 9 macros and 676 pins equal | r26, `make eco-checks` |
+| SLVT share | at most 28% of instances | 2.37% | 2.38% | r26, SLVT check |
+| Starting utilization | 46% | 46.1% on the 237.6 um outline | same outline | r26, floorplan check |
+| Liberty models | within 6 ps at SS, 4 ps at TT and FF, every port | largest 2.58, 1.89, 1.23 ps | 3.00, 1.89, 1.22 ps | r26, `make check-models` |
 
-`runs/signoff.csv` holds r21's recorded figures (`runs/18-record-r21.rst`),
-which record run r23 left unchanged and against which r24's release bars
-compared r24's own.
+`runs/signoff.csv` holds r26's recorded figures (`runs/25-record-r26.rst`).
 
 ## Tools
 
@@ -238,7 +225,7 @@ the others are present.
 | `make test` | `signoff run signoff/campion_mwpm.toml --only lock,design,bench` |
 | `make check-reset-fanout` | The asynchronous reset outputs reach only their synchronous copies and the port gates |
 | `make ci` | Everything CI runs (see below) |
-| `make place`, `cts`, `grt`, `drt`, `reroute`, `swap`, `final`, `gds` | The flow up to that stage; `reroute` is the post-route repair stage, which routes the whole block again |
+| `make place`, `cts`, `grt`, `drt`, `reroute`, `swap`, `repair`, `final`, `gds` | The flow up to that stage; `reroute` repairs on the extracted parasitics of the first route and routes the whole block again, `swap` gives short paths SLVT twins without changing a wire, and `repair` is the last repair on the extracted parasitics at SS and FF, which routes again only the nets that it changed (Floorplan and power grid, section Stages) |
 | `make views` | Abstract LEF, netlists with and without physical cells, SDC per mode, SPEF per corner, GDS and a Liberty view for each corner, one corner a session |
 | `make checks` | The project's own checks on the final database: four-state reset run, SLVT share, scan shift through all 16 chains, clock skew and insertion, floorplan and starting utilization on the L |
 | `make rc-calibration` | Estimate before detailed routing against extraction after it, fitted per layer and via (`scripts/rc_compare.py`) |
@@ -250,8 +237,9 @@ the others are present.
 | `make check-models`, `check-models-bad` | Each Liberty model in a one-instance wrapper against flat timing of its database and SPEF, three corners and both designs, and its failing case on a model with one arc moved by 50 ps |
 | `make clock-driver-report` | `clk`-launched output arrivals from the slow and fast models against flat timing, with a BUFx2, BUFx4 and BUFx12 on `clk` (a report, not a check) |
 | `make sram-power-table`, `worst-paths` | `doc/sram_power.rst` and `build/reports/worst_paths.rst` from the sign-off runs' own reports |
+| `make power-half-window` | The power check again on the first half of the decoding window, with its standard-cell power against the whole window's (`build/reports/power_window.txt`; fails when either run or figure is missing) |
 | `make repeat-cts` | The clock-tree repair stage run twice more from the build's tree, each in processes of its own, and compared byte for byte with the build's |
-| `make signoff` | The whole flow, then the frozen design's sign-off run and checks beside the ECO, then the ECO's sign-off run and checks (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars against it (the two are refused together) |
+| `make signoff` | The whole flow, then the frozen design's sign-off run and checks beside the ECO, then the ECO's sign-off run and checks, then the model checks, the clock driver report, the SRAM power and worst-path tables and the half-window power run (hours, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars against it (the two are refused together) |
 
 Every stage reruns when the content of its inputs changes, not their dates, so
 a fresh checkout rebuilds only what differs. Each route stage also reruns when
