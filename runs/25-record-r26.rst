@@ -31,6 +31,16 @@ port of both designs at SS, TT and FF, and its failing case (one arc moved
 by 50 ps) failed on the moved arc alone. ``make signoff`` ended without an
 error.
 
+After the record was committed (f98f84d), ``signoff run --release`` on
+r26's build, with r26's record and each design in its own ``--out``, gave::
+
+   SIGNOFF PASS campion_mwpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS campion_mwpm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record item passing (21 of 21 on each design). This is a check
+of the release bars on r26's databases, not the release run, which builds
+from a fresh clone of the release commit.
+
 Flow
 ----
 

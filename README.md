@@ -57,6 +57,10 @@ In r26:
 - Every project check passes on both designs, the model check on every
   port at SS, TT and FF included, and `make signoff` ended without an
   error. `signoff/pending` is empty.
+- `signoff run --release` on r26's build against r26's record gave SIGNOFF
+  PASS for both designs (29 and 30 passed, the record item included), so
+  the release bars pass on these databases.
+
 
 Not applicable, with sign-off's reasons: `antenna`, since the kit has no
 antenna rules; `rebuilt` and `faults`, since none is listed; `levels`,
@@ -133,8 +137,9 @@ Closed:
 - The port register, clock, electrical and hold items closed in release
   1.0 stay closed with r26's figures (Targets).
 - CI passes on a fresh clone with an empty HOME: 725 s at commit 0bd6de2,
-  921 s for the landing of commit 8b0b4df, and about 15 minutes for commit
-  e11649d on the build machine, beside r26's synthesis and placement.
+  921 s for the landing of commit 8b0b4df, about 15 minutes for commit
+  e11649d beside r26's synthesis and placement, and 1,079 s for commit
+  f98f84d beside two sign-off runs, on the build machine.
 
 Open:
 
