@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 placed cells
+cells = 100000                 # sign-off bars synthesized cells at 1.5 times this; the requirements estimate about 50,000 placed cells
 related_clocks = [["clk", "axi_clk"]]   # axi_clk is a synchronous divide-by-two of clk
 
 [limits]
