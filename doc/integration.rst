@@ -144,6 +144,12 @@ Resets
   keeps the weight banks and the boundary table. Software must set
   CONTROL.ENABLE again after it. The rules for accesses that meet a reset are
   in "Campion-MWPM interface", section Resets.
+* ``prob_ready``, ``ovf_valid`` and ``corr_valid`` fall with ``rst_n``, and
+  the AXI readies and valids with ``axi_rst_n``, between clock edges. The
+  block on each port must therefore be reset together with that port's reset
+  (the AXI4-Lite master takes ``axi_rst_n`` as its ARESETn), or the reset
+  must be asserted synchronously to its clock and its path to the ports
+  timed at chip level.
 * In scan shift the synchronizers are bypassed and each reset pin drives its
   domain directly. The tester must change it only between shift cycles.
 

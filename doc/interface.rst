@@ -185,7 +185,13 @@ Order of results
 Corrections leave in the order in which their problems were accepted. Overflow
 problems leave in the order in which they were accepted. The order between a
 correction and an overflow problem is free, since a stalled port must not block
-the other one. Tags identify problems across the two ports.
+the other one. A stalled port holds up the other one only once its own path is
+full: eight exact problems behind a stalled ``corr_*``, or two overflow words
+and a third overflow problem at the predecoder behind a stalled ``ovf_*``.
+
+The block holds up to 77 problems. Tags come from the sender, and they tell
+problems apart across the two ports only while the sender keeps at most 32 in
+flight.
 
 Registers
 ---------
@@ -203,7 +209,9 @@ Address        Name           Type  Description
 0x0004         CONTROL        RW    Bit 0 ENABLE. While 0, ``prob_ready`` is
                                     low. Reset value 0
 0x0008         STATUS         RO    Bits 6:0 queue occupancy (0 to 64), bit 8
-                                    IDLE: no problem anywhere in the block
+                                    IDLE: no problem anywhere in the block, a
+                                    correction or overflow word waiting at
+                                    its port included
 0x0010         PROBLEMS       RO    Problems accepted on ``prob_*``
 0x0014         CORRECTIONS    RO    Corrections sent on ``corr_*``
 0x0018         OVERFLOWS      RO    Problems sent on ``ovf_*``
@@ -214,6 +222,8 @@ Address        Name           Type  Description
                                     1829
 0x4004 + 8w    TABLE_HI[w]    RW    Bits 15:0 hold bits 47:32 of word w
 ============== ============== ===== ===========================================
+
+Bits that the table does not define read 0, and writes to them are ignored.
 
 The four counters are 32 bits wide, wrap around, and clear on a core reset.
 
@@ -276,11 +286,13 @@ A core reset (``rst_n`` low) at once drops ``prob_ready``, ``ovf_valid`` and
 ``corr_valid``. It empties the queue, the predecoder, the matching pipeline and
 the output buffers, clears the counters, CONTROL and the staging register, and
 loses every problem in the block. The weight banks and the boundary table keep
-their contents. An AXI access that meets the core in reset, or that is in flight
-when the core reset arrives, is answered SLVERR. A write answered SLVERR may or
-may not have been performed. For this rule the core is in reset from the third
-``clk`` edge after ``rst_n`` falls until the fifth ``clk`` edge after it rises,
-because the release passes the synchronizer. An access taken in the first
+their contents. An access is answered SLVERR when the core is in reset at the
+AXI edge at which it starts or at any later AXI edge up to the one at which the
+core's acknowledge is seen. An acknowledged access keeps the core's answer. A
+write that starts while the core is in reset is not performed, and one in flight
+when that window begins may or may not have been. For this rule the core is in
+reset from the third ``clk`` edge after ``rst_n`` falls until the fifth ``clk``
+edge after it rises, because the release passes the synchronizer. An access taken in the first
 cycles after a core reset can therefore be answered SLVERR, and one that starts
 ten ``clk`` cycles after the release or later is performed.
 
@@ -296,7 +308,7 @@ Performance
 -----------
 
 Latency is counted in ``clk`` cycles from the edge at which a problem is accepted
-on ``prob_*`` to the edge at which its correction is first valid on ``corr_*``.
+on ``prob_*`` to the first ``clk`` edge at which ``corr_valid`` is sampled high.
 For a problem that meets an idle block, with ``corr_ready`` high, latency is at
 most 50 cycles when no bank holds more than six of the problem's distinct words.
 Each further word on the busiest bank adds one cycle. The words of a problem are
@@ -304,4 +316,10 @@ the table words of its node pairs of two defects after predecoding. Overflow and
 malformed problems read none.
 
 Sustained throughput with ten-node problems and no stalls at the outputs is one
-problem every 12 cycles or better on average.
+problem every 12 cycles or better on average. Ten-node problems are problems of
+ten nodes as received, on random checks. A problem holds the gather for N + 1
+cycles, N being the distinct words on its busiest bank, and a stream of problems
+that need two or three step 2 rounds runs at one every 11 or 14 cycles.
+
+With ``LANES`` at 53 the latency limit is 59 cycles and the rate one problem
+every 18 cycles.

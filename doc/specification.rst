@@ -198,8 +198,8 @@ the logic keeps running behind the gated port. It can load a word that the
 gated ``prob_ready`` refused, or count a transfer that the gated valid
 masked. The synchronous reset clears all of it two edges later, counters
 included, so nothing of it is ever visible. Retained state (the weight banks
-and the boundary table) is written only by accesses that completed their
-handshake before the reset.
+and the boundary table) is written only by accesses that reached the core
+before its synchronous reset.
 
 Only control flops are reset. Data registers are loaded before the flag that
 marks them valid, so they carry no reset, and their clock gates need none.

@@ -239,3 +239,7 @@ routed database, and power and static IR on the decoding window. Both
 sign-off runs give SIGNOFF PASS, every project check passes on both
 designs, the model check on every port at SS, TT and FF included, and the
 run renewed ``runs/signoff.csv`` (``runs/25-record-r26.rst``).
+
+The interface's figures for capacity, stalled ports, rates and 53 lanes come
+from RTL simulations of commit 85b4693 in scratch folders, not runs of the
+flow (``26-interface-figures.rst``).

@@ -193,7 +193,8 @@ estimates.
 | Latency | 50 cycles without bank conflicts | 50 cycles | 50 cycles | r26 sign-off runs (`bench`, `goals`) |
 | Sustained rate | one ten-node problem every 12 cycles | one every 9.03 cycles | one every 9.03 cycles | r26 sign-off runs |
 | DRC, LVS, routing | none | 0 judged DRC markers, 0 opens, shorts or router violations | 0, 0 | r26 sign-off runs |
-| Cells | at most 1.5 x 100,000 planned | 88,862 synthesized, 103,210 placed | 103,210 placed | r26 sign-off runs |
+| Cells | about 50,000 placed (Campion-MWPM requirements, opening paragraph) | 103,210 placed, 88,862 synthesized | 103,210 placed, 88,862 synthesized | r26 sign-off runs |
+| Sign-off size bar | at most 150,000 synthesized cells (1.5 times the limits' setting of 100,000) | 88,862 | 88,862 | r26 sign-off runs |
 | Coverage | 90% of lines and branches | 99.3% lines, 97.8% branches | same bench | r26 sign-off runs, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | same bench | r26 sign-off runs, CI |
 | Banned instances | none after the kit update | 2 (HB4xp67 SLVT) | 0 | r26, `make eco-checks` |
