@@ -243,3 +243,10 @@ run renewed ``runs/signoff.csv`` (``runs/25-record-r26.rst``).
 The interface's figures for capacity, stalled ports, rates and 53 lanes come
 from RTL simulations of commit 85b4693 in scratch folders, not runs of the
 flow (``26-interface-figures.rst``).
+
+r27 is ``make signoff SIGNOFF_ARGS=--release SIGNOFF_RUN=r27`` from a fresh
+clone of commit 85b4693, the release run of release 1.0.3. Its final
+databases and GDS of both designs have r26's hashes, and the frozen
+design's sign-off gives SIGNOFF PASS under the release bars. The ECO
+design's sign-off, the model check and the generated tables had not ended
+when the run was stopped (``runs/27-release-r27.rst``).

@@ -24,15 +24,19 @@ straps and the outline.
 
 ## Status
 
-**Release 1.0.3 is built by run r27**, `make signoff
-SIGNOFF_ARGS=--release SIGNOFF_RUN=r27` from a fresh clone of its release
-commit; its record is added when the run ends, and until then release
-1.0.3 is a candidate. Release 1.0.2 is commit 116bf1c (run r24). The
-figures below are from record run r26, `make signoff SIGNOFF_ARGS=--record
-SIGNOFF_RUN=r26` from a fresh clone of commit e11649d on a newly set-up
-machine with an empty build folder and the locked limits beside the clone,
-3 h 44 min (`runs/25-record-r26.rst`). Its commit builds release 1.0.3's
-databases; later commits change documents, records and comments only.
+**Release 1.0.3 is commit 85b4693, a candidate until its release run
+ends.** Release run r27, `make signoff SIGNOFF_ARGS=--release
+SIGNOFF_RUN=r27` from a fresh clone of it, built final databases and GDS
+of both designs byte-identical to r26's, and the frozen design's sign-off
+under the release bars gave SIGNOFF PASS (29 passed, record 21 of 21). The
+run was stopped before the ECO design's sign-off, the model check and the
+generated tables had ended (`runs/27-release-r27.rst`). Release 1.0.2 is
+commit 116bf1c (run r24). The figures below are from record run r26,
+`make signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=r26` from a fresh clone of
+commit e11649d on a newly set-up machine with an empty build folder and
+the locked limits beside the clone, 3 h 44 min (`runs/25-record-r26.rst`).
+Its commit builds release 1.0.3's databases; later commits change
+documents, records and comments only.
 r26 renewed `runs/signoff.csv`, against which the release bars compare.
 
 | Version | Commit | Run | What changed |
@@ -40,7 +44,7 @@ r26 renewed `runs/signoff.csv`, against which the release bars compare.
 | 1.0 | 512d5c9 | r20 | First release: both designs sign off under the release bars |
 | 1.0.1 | 0bd6de2 | r22 | One commit builds one database: mirroring in a process of its own, GDS without dates and with the L on BOUNDARY; the abstract is the L; timing models carry the block's OCV and are checked against flat timing; SRAM power table by part |
 | 1.0.2 | 116bf1c | r24 | Liberty models: the SDC's output load no longer counted twice in the clock-to-output tables, and every arc timed at the slews that the specification's driver gives at each pin; the model check passes on every port but `scan_in[15]` and `scan_out[15]`. The databases and GDS are 1.0.1's |
-| 1.0.3 | the release commit of r27 | r27 (record r26) | A buffer beside the `clk` pin, and a last repair stage on the routed database; the model check passes on every port of both designs at three corners; power and static IR judged on the decoding window of the workload run; worst-path table labels skew-limited paths by their skew |
+| 1.0.3 | 85b4693 | r27, not ended (record r26) | A buffer beside the `clk` pin, and a last repair stage on the routed database; the model check passes on every port of both designs at three corners; power and static IR judged on the decoding window of the workload run; worst-path table labels skew-limited paths by their skew |
 
 Releases 1.0.1 and 1.0.2 stay buildable from their commits, whose flow
 builds their own databases. Release 1.0 stays buildable from commit
@@ -139,13 +143,16 @@ Closed:
 - CI passes on a fresh clone with an empty HOME: 725 s at commit 0bd6de2,
   921 s for the landing of commit 8b0b4df, about 15 minutes for commit
   e11649d beside r26's synthesis and placement, and 1,079 s for commit
-  f98f84d beside two sign-off runs, on the build machine.
+  f98f84d beside two sign-off runs, and 1,905 s for commit b2cbd2e beside
+  r27's routing, on the build machine.
 
 Open:
 
-- The release run of release 1.0.3 (r27) has not run yet, so the
-  byte-for-byte comparison of its final databases and GDS with r26's
-  (`runs/25-record-r26.rst` lists r26's hashes) is still to be made.
+- The end of release run r27. Its ECO sign-off under the release bars,
+  the model check and the generated tables did not run to the end, so
+  release 1.0.3 rests on r27's byte-identical databases and on r26's
+  checks of them. A release run from a fresh clone of 85b4693, or of a
+  later commit that changes only documents, closes it.
 - The scheduler's clock imbalance. `u_gather.u_scheduler.pending[44]` is
   alone on the branch buffer `clkbuf_5_11__f_clk_regs`, without a leaf
   buffer, and its clock arrives about 64 ps before its neighbours', which
