@@ -80,6 +80,10 @@ and the port it is owed on.
   since the last core reset. At the end of every run it compares them with the
   ``PROBLEMS``, ``CORRECTIONS``, ``OVERFLOWS`` and ``MALFORMED`` registers and
   reads ``STATUS`` until ``IDLE`` is set, and then the queue occupancy must be 0.
+* Every read of ``STATUS`` must show 0 in the bits that the interface
+  specification leaves undefined (31:9 and 7). Reads of ``CONTROL``,
+  ``BOUNDARY`` and ``TABLE_HI`` are compared on all 32 bits, so their
+  undefined bits must read 0 as well.
 
 Where a table write may or may not be seen by a problem, only the form of its
 correction is checked:
@@ -193,7 +197,11 @@ Runs
      - directed
      - ``ID``, ``CONTROL``, ``STATUS`` and counters. Writes to read-only
        registers answer OKAY and change nothing. Ten unmapped addresses answer
-       DECERR to reads and writes. Read-back of all ``BOUNDARY`` entries and of
+       DECERR to reads and writes. Writes of ones to undefined bits change
+       nothing: ``CONTROL`` written 0xFFFF_FFFF reads 0x1, ``BOUNDARY[3]``
+       written with bits 31:4 set reads back its four bits alone, and
+       ``TABLE_HI[5]`` written with bits 31:16 set reads back bits 15:0
+       alone. Read-back of all ``BOUNDARY`` entries and of
        every loaded table word. The staging register, including ``TABLE_HI``
        after ``TABLE_LO`` of another word. A write with no strobes still
        writes. A write and a read to ``BOUNDARY[7]`` issued in the same cycle
@@ -489,7 +497,6 @@ Not checked
   the words its problems can read (about 300 of 1,830 for the directed set).
 * A ``BOUNDARY`` write while problems run, and a table read while problems
   run. Table writes during traffic are covered by ``rewrite``.
-* Bits 31:4 of ``BOUNDARY`` and bits 31:1 of ``CONTROL`` on read-back.
 * Address bits 1:0, which the interface specification says are ignored.
 * Latency under load, except the first problem of the burst.
 * Scan. ``scan_en`` and ``scan_mode`` are held at 0 and ``scan_out`` is not

@@ -250,3 +250,8 @@ databases and GDS of both designs have r26's hashes, and the frozen
 design's sign-off gives SIGNOFF PASS under the release bars. The ECO
 design's sign-off, the model check and the generated tables had not ended
 when the run was stopped (``runs/27-release-r27.rst``).
+
+Three one-line faults that read an undefined bit of ``STATUS``, ``CONTROL``
+or ``BOUNDARY`` as 1 passed the bench of commit afea32a and fail the bench
+that now compares those bits, in scratch clones and not runs of the flow
+(``28-undefined-register-bits.rst``).

@@ -30,6 +30,8 @@ module campion_mwpm_tb;
   localparam logic [15:0] CORRECTIONS_ADDR = 16'h0014;
   localparam logic [15:0] OVERFLOWS_ADDR = 16'h0018;
   localparam logic [15:0] MALFORMED_ADDR = 16'h001C;
+  // STATUS defines bits 6:0 (occupancy) and bit 8 (IDLE); the rest read 0.
+  localparam logic [31:0] STATUS_UNDEFINED = 32'hFFFF_FE80;
   localparam logic [31:0] ID_VALUE = 32'h434D_0001;
 
   // CLOCKS AND RESETS
@@ -886,6 +888,8 @@ module campion_mwpm_tb;
       axi_read(STATUS_ADDR, status, resp);
       tries++;
     end while (!status[8] && tries < 40);
+    if ((status & STATUS_UNDEFINED) !== 32'h0)
+      fail($sformatf("%s: STATUS %h has undefined bits set (mask %h)", what, status, STATUS_UNDEFINED));
     if (!status[8])
       fail($sformatf("%s: STATUS %h never showed IDLE", what, status));
     else if (status[6:0] != 0)
@@ -1189,7 +1193,7 @@ module campion_mwpm_tb;
 
     // identity, control and idle state
     expect_read(ID_ADDR, ID_VALUE, '1, "ID");
-    expect_read(CONTROL_ADDR, 32'h1, 32'h1, "CONTROL");
+    expect_read(CONTROL_ADDR, 32'h1, '1, "CONTROL");
     wait_status_idle("registers start");
     check_counters("registers start");
 
@@ -1200,6 +1204,17 @@ module campion_mwpm_tb;
     wait_status_idle("STATUS after write");
     check_counters("counters after write");
 
+    // undefined bits of read-write registers ignore writes and read 0
+    reg_write(CONTROL_ADDR, 32'hFFFF_FFFF);
+    expect_read(CONTROL_ADDR, 32'h1, '1, "CONTROL after writing all ones");
+    reg_write(CONTROL_ADDR, 32'h1);
+    reg_write(boundary_addr(3), {28'hFFF_FFFF, ~boundary[3]});
+    expect_read(boundary_addr(3), {28'h0, ~boundary[3]}, '1, "BOUNDARY[3] after writing ones above bit 3");
+    reg_write(boundary_addr(3), {28'h0, boundary[3]});
+    reg_write(table_lo(5), weights[5][31:0]);
+    reg_write(table_hi(5), {16'hFFFF, weights[5][47:32]});
+    expect_word(5, weights[5], "after TABLE_HI written with ones above bit 15");
+
     // unmapped addresses
     foreach (unmapped[i]) begin
       axi_read(unmapped[i], data, resp);
@@ -1208,7 +1223,7 @@ module campion_mwpm_tb;
 
     // boundary and weight table read-back
     for (int i = 0; i < CHECKS; i++)
-      expect_read(boundary_addr(i), {28'h0, boundary[i]}, 32'hF, $sformatf("BOUNDARY[%0d]", i));
+      expect_read(boundary_addr(i), {28'h0, boundary[i]}, '1, $sformatf("BOUNDARY[%0d]", i));
 
     // boundary address walk
     // Entries whose indices differ in one bit get different weights, so a
@@ -1217,7 +1232,7 @@ module campion_mwpm_tb;
     for (int i = 0; i < CHECKS; i++)
       reg_write(boundary_addr(i), {28'h0, walk_weight(i)});
     for (int i = 0; i < CHECKS; i++)
-      expect_read(boundary_addr(i), {28'h0, walk_weight(i)}, 32'hF, $sformatf("BOUNDARY[%0d] in the walk", i));
+      expect_read(boundary_addr(i), {28'h0, walk_weight(i)}, '1, $sformatf("BOUNDARY[%0d] in the walk", i));
     for (int i = 0; i < CHECKS; i++)
       reg_write(boundary_addr(i), {28'h0, boundary[i]});
     foreach (loaded_words[i])
@@ -1241,7 +1256,7 @@ module campion_mwpm_tb;
     axi_strobe = 4'h0;
     reg_write(boundary_addr(2), {28'h0, ~boundary[2]});
     axi_strobe = 4'hF;
-    expect_read(boundary_addr(2), {28'h0, ~boundary[2]}, 32'hF, "BOUNDARY[2] written with no strobes");
+    expect_read(boundary_addr(2), {28'h0, ~boundary[2]}, '1, "BOUNDARY[2] written with no strobes");
     reg_write(boundary_addr(2), {28'h0, boundary[2]});
 
     // responses held by the master
@@ -1262,12 +1277,12 @@ module campion_mwpm_tb;
       if (read_resp == OKAY && read_data[3:0] !== ~boundary[7])
         fail($sformatf("read issued with a write to BOUNDARY[7] returned %h, the write must go first (%h)", read_data[3:0], ~boundary[7]));
       reg_write(boundary_addr(7), {28'h0, boundary[7]});
-      expect_read(boundary_addr(7), {28'h0, boundary[7]}, 32'hF, "BOUNDARY[7] restored");
+      expect_read(boundary_addr(7), {28'h0, boundary[7]}, '1, "BOUNDARY[7] restored");
     end
 
     // ENABLE low holds prob_ready low
     reg_write(CONTROL_ADDR, 32'h0);
-    expect_read(CONTROL_ADDR, 32'h0, 32'h1, "CONTROL after clearing ENABLE");
+    expect_read(CONTROL_ADDR, 32'h0, '1, "CONTROL after clearing ENABLE");
     send_list.push_back(first);
     repeat (100) @(posedge clk);
     if (accepted_total != 0)
@@ -1281,8 +1296,8 @@ module campion_mwpm_tb;
     send_set(first + 1, stalled);
     repeat (300) @(posedge clk);
     axi_read(STATUS_ADDR, data, resp);
-    if (data[8] || data[6:0] == 0 || data[6:0] > 64)
-      fail($sformatf("STATUS %h with %0d problems held, expected IDLE 0 and occupancy 1 to 64", data, stalled));
+    if (data[8] || data[6:0] == 0 || data[6:0] > 64 || (data & STATUS_UNDEFINED) !== 32'h0)
+      fail($sformatf("STATUS %h with %0d problems held, expected IDLE 0, occupancy 1 to 64 and undefined bits 0", data, stalled));
     expect_read(PROBLEMS_ADDR, stalled + 1, '1, "PROBLEMS with outputs stalled");
     corr_block = 1'b0;
     ovf_block = 1'b0;
@@ -1441,7 +1456,7 @@ module campion_mwpm_tb;
       fail("no access was answered SLVERR around the core reset");
 
     // cleared state
-    expect_read(CONTROL_ADDR, 32'h0, 32'h1, "CONTROL after core reset");
+    expect_read(CONTROL_ADDR, 32'h0, '1, "CONTROL after core reset");
     check_counters("after core reset");
     wait_status_idle("after core reset");
     if (!prob_valid)
@@ -1458,7 +1473,7 @@ module campion_mwpm_tb;
         fail($sformatf("word %0d written around the core reset reads %h, allowed%s", reset_word[k], value, allowed_text(k)));
     end
     for (int i = 0; i < CHECKS; i++)
-      expect_read(boundary_addr(i), {28'h0, boundary[i]}, 32'hF, $sformatf("BOUNDARY[%0d] after core reset", i));
+      expect_read(boundary_addr(i), {28'h0, boundary[i]}, '1, $sformatf("BOUNDARY[%0d] after core reset", i));
     for (int i = 0; i < loaded_words.size(); i += 7)
       if (!is_reset_word(loaded_words[i]))
         expect_word(loaded_words[i], weights[loaded_words[i]], "kept through core reset");
@@ -1618,7 +1633,7 @@ module campion_mwpm_tb;
     @(negedge clk);
     last_axi_drive = $realtime;
     expect_read(ID_ADDR, ID_VALUE, '1, "ID in the first cycle after AXI reset");
-    expect_read(CONTROL_ADDR, 32'h1, 32'h1, "CONTROL kept through AXI reset");
+    expect_read(CONTROL_ADDR, 32'h1, '1, "CONTROL kept through AXI reset");
     expect_word(other, weights[other], "after AXI reset");
     if (transfers_in_axi_reset == 0)
       fail("no problem traffic moved while axi_rst_n was low");

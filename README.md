@@ -36,7 +36,11 @@ commit 116bf1c (run r24). The figures below are from record run r26,
 commit e11649d on a newly set-up machine with an empty build folder and
 the locked limits beside the clone, 3 h 44 min (`runs/25-record-r26.rst`).
 Its commit builds release 1.0.3's databases; later commits change
-documents, records and comments only.
+documents, records, comments and the testbench only. Since the commit
+after afea32a the testbench compares every bit that a register read
+returns, so the bits that the interface leaves undefined in `STATUS`,
+`CONTROL` and `BOUNDARY` must read 0 (`runs/28-undefined-register-bits.rst`);
+release 1.0.3's testbench compares only their defined bits.
 r26 renewed `runs/signoff.csv`, against which the release bars compare.
 
 | Version | Commit | Run | What changed |
