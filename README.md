@@ -147,8 +147,9 @@ Closed:
 - CI passes on a fresh clone with an empty HOME: 725 s at commit 0bd6de2,
   921 s for the landing of commit 8b0b4df, about 15 minutes for commit
   e11649d beside r26's synthesis and placement, and 1,079 s for commit
-  f98f84d beside two sign-off runs, and 1,905 s for commit b2cbd2e beside
-  r27's routing, on the build machine.
+  f98f84d beside two sign-off runs, 1,905 s for commit b2cbd2e beside
+  r27's routing, and 776 s for commit 5a87fed with nothing beside it, on
+  the build machine.
 
 Open:
 
